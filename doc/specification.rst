@@ -1,0 +1,787 @@
+Porrima-SGE specification
+=========================
+
+Porrima-SGE is the indirection-vector gather engine of the CXL
+memory-expansion controller. A host read of a 64-byte line in one of eight
+remapped windows becomes a gather. The block reads the line's indices from an
+index vector in DRAM, forms one element address per index by a shift and an
+add, reads the memory lines that hold the elements and returns them packed as
+one dense line. The method is the gather through an indirection vector of
+"Impulse: Building a Smarter Memory Controller", section 2, cut down to a
+fixed function of eight descriptors with 4- or 8-byte elements, so that
+address generation shifts and never multiplies.
+
+The block is one flat ASAP7 block, ``porrima``, with eight SRAM macros. It
+runs at 800 MHz and is signed off at SS, 0.63 V, 100 C with 5% OCV, and at FF
+for hold. The controller carries four instances, one per DDR5 channel pair.
+What you can see at the ports and registers, including every ordering rule,
+is given in the Porrima-SGE interface. This document gives the structure
+that implements it, the floorplan and the clock, reset, scan and power plans.
+
+The design is planned, not built. Figures marked "planned" come from this
+plan. Measured figures are added from the runs once they exist.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Unit
+     - Contents
+     - Planned cells
+   * - Request front end
+     - 16-entry request queue in flip-flops, window compare and select,
+       descriptor snapshot
+     - 4,500
+   * - Control registers
+     - AXI4-Lite slave, window table (eight descriptors in flip-flops),
+       COMMAND, STATUS and WALKS, on ``cfg_clk``
+     - 4,000
+   * - Index stage
+     - Index line buffer (two ``fakeram7_64x256``, tag ``fakeram7_64x28``),
+       index line register, index miss fetch
+     - 1,500
+   * - Address generators
+     - ``LANES`` lanes, each a 32-bit index select, a shift and a 46-bit add
+     - 2,800
+   * - Miss-merge table
+     - 16 entries (line address, state), lane-to-entry and lane-to-lane
+       compare, allocate, lookup scheduler
+     - 15,000
+   * - Data line buffer
+     - Four ``fakeram_256x128``, tag ``fakeram7_256x34``, tag compare, fill
+       write
+     - 2,000
+   * - Gather crossbar
+     - 16 word positions, each a 16:1 select of 32-bit words from one
+       512-bit line
+     - 6,000
+   * - Line assembly
+     - Six in-order assembly slots (512-bit data, per-element entry, word
+       offset and placed bit), response register
+     - 13,000
+   * - Memory port
+     - Request arbiter (index and data misses), response register, fill
+       demultiplexer
+     - 2,000
+   * - Clocking and reset
+     - Clock muxes, clock gates, reset synchronizers, each behind a wrapper
+     - 200
+
+The planned total is about 51,000 cells at ``LANES`` = 8 before repair,
+about 10,500 of them flip-flops. ``LANES`` may be set from 8 to 12 after the
+first synthesis. Fewer than 8 lanes need more than two address cycles for a
+line of sixteen 4-byte elements, which loses the throughput target. More
+than 8 lanes gain nothing for 4-byte elements, because ceil(16 / LANES)
+stays 2.
+
+Every SRAM, clock gate, clock mux and reset synchronizer sits behind a
+wrapper (``porrima_sram_*``, ``porrima_clock_gate``, ``porrima_clock_mux``,
+``porrima_reset_sync``). The SRAMs are read through ``rd_out`` only in the
+cycle after the read, because the simulation models leave it unknown after a
+write or an idle cycle.
+
+Buffers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Buffer
+     - Organization
+     - Tag word
+     - Set
+   * - Index line
+     - 64 lines, direct-mapped
+     - {valid, window[2:0], IL[29:6]}
+     - IL[5:0]
+   * - Data line
+     - 256 lines, direct-mapped
+     - {spare, valid, line[39:8]}, spare written 0
+     - line[7:0]
+
+The index line IL is counted from the window's index base, which is why a
+window enable starts a flush. The window length limit of 2^30 dense lines
+matches the 24 bits of IL that the index tag keeps.
+
+Pipeline
+--------
+
+A request flows from the queue through the window compare, the index stage
+and the address generators to the merge table. The address generators issue
+the request's elements as groups of up to ``LANES`` lanes. The merge table
+assigns each lane's memory line to an entry, the lookup scheduler reads the
+line from the data buffer, and the crossbar places the line's words into the
+request's assembly slot. A complete slot is moved to the response register.
+
+All-hit schedule for 4-byte elements in two memory lines, ``LANES`` = 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - Request accepted into the queue
+   * - 1
+     - Window compare and descriptor snapshot, both from one state of the
+       table
+   * - 2
+     - Dense and index line numbers, index tag and index data read
+   * - 3
+     - Index tag compare, index line registered
+   * - 4, 5
+     - Assembly slot taken, address generation, eight elements a cycle
+   * - 5, 6
+     - Merge compare and allocate for each group
+   * - 6, 7
+     - Data buffer read for line A, then line B
+   * - 7, 8
+     - Data tag compare, crossbar fed straight from the macro outputs, slot
+       written on a hit
+   * - 9
+     - Slot complete, response register loaded
+   * - 10
+     - ``host_resp_valid``
+
+The limit is 16 cycles, so the floorplan may add registers on long wires, up
+to six cycles in all. A slot is held from cycle 4 to cycle 9. Six slots
+sustain a slot life of 12 cycles at one line every two cycles, so all six
+added cycles may fall inside that span. The crossbar takes its input from
+the macro outputs in the tag-compare cycle, with no register between them,
+so that an early clock on the data macros serves a real path.
+
+A new dense line can enter every max(ceil(E / LANES), n) cycles, with E the
+elements per line and n the memory lines they lie in. The lookup scheduler
+reads one line a cycle, and the crossbar places every element of that line
+in one cycle.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The RTL is split into a front part (queue, window compare, flush control,
+index stage, address generators, control registers, memory port, clocking,
+wrappers and top) and a back part (merge table, lookup scheduler, data line
+buffer, crossbar, assembly slots, response register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``grp_valid``, ``grp_ready``
+     - 1, 1
+     - Group handshake, front to back, registered on the front side.
+       ``grp_ready`` may be driven combinationally only from the back's
+       own registers.
+   * - ``grp_first``, ``grp_last``
+     - 1, 1
+     - First and last group of a request
+   * - ``grp_tag``
+     - 10
+     - Host tag
+   * - ``grp_error``
+     - 1
+     - Error request. It is one group with ``grp_first`` = ``grp_last`` =
+       1 and no lane valid.
+   * - ``grp_elem8``
+     - 1
+     - 8-byte elements
+   * - ``grp_base``
+     - 4
+     - Element number of lane 0
+   * - ``grp_lane_valid``
+     - LANES
+     - Lane carries an element
+   * - ``grp_lane_line``
+     - LANES x 40
+     - Memory line of each lane's element
+   * - ``grp_lane_word``
+     - LANES x 4
+     - Source word, addr[5:2], or {addr[5:3], 0} for 8-byte elements
+   * - ``dat_req_valid``, ``dat_req_ready``, ``dat_req_line``,
+       ``dat_req_entry``
+     - 1, 1, 40, 4
+     - Data read, back to memory port
+   * - ``dat_fill_valid``, ``dat_fill_entry``, ``dat_fill_data``
+     - 1, 4, 512
+     - Data fill, memory port to back, always accepted
+   * - ``idx_req_valid``, ``idx_req_ready``, ``idx_req_line``
+     - 1, 1, 40
+     - Index read, index stage to memory port
+   * - ``idx_fill_valid``, ``idx_fill_data``
+     - 1, 512
+     - Index fill, memory port to index stage
+   * - ``walk_active``, ``walk_set``
+     - 1, 8
+     - Tag walk, flush control to back
+   * - ``back_idle``
+     - 1
+     - Back to flush control. No slot busy, no merge entry allocated, no
+       data read outstanding and the response register empty.
+
+The memory port drives ``mem_req_*`` from an output register and captures
+``mem_resp_*`` in an input register before routing the data by tag bit 7. It
+alternates between index and data reads when both wait.
+
+Merge table
+-----------
+
+The merge table holds every memory line that an assembly slot still needs.
+Each of its 16 entries holds {valid, line[39:0], outstanding}. The entry
+number is the tag of the entry's data read.
+
+Allocate
+   Each cycle, every lane of the group in the merge stage is compared with
+   every valid entry and with the other lanes. A lane that matches an entry
+   takes it. Each distinct unmatched line allocates the lowest free entry.
+   When too few entries are free, the whole group stalls.
+
+Lookup
+   One entry is looked up a cycle, for the oldest slot that waits on an
+   entry whose read is not outstanding. An outstanding entry is never looked
+   up.
+
+Compare
+   In the cycle after the lookup the data tag is compared. The elements
+   served are chosen then, as the oldest waiting slot's unplaced elements on
+   that entry, and are marked as no longer waiting. That element mask
+   travels with the data to the slot through any register that the
+   floorplan adds on the crossbar path. The slot never finds its elements by
+   entry number when the data arrives, since the entry may have been freed
+   and taken by another line by then.
+
+Keep or free
+   On a hit the entry is kept when another slot still waits on it or when a
+   lane matches it in the same cycle, and it is freed otherwise. Without the
+   second condition a lane could join an entry in the cycle in which it is
+   freed, and then wait forever or receive another line's data.
+
+Miss
+   On a tag miss the entry becomes outstanding and one data read is sent
+   with the entry number as tag. A compare of an entry that is already
+   outstanding is cancelled and places nothing. This happens when the
+   entry was looked up again in the cycle of its miss, before the
+   outstanding bit was visible to the scheduler. Without the cancellation
+   that compare would send a second read with the same tag, and its late
+   response would land on whatever line had taken the entry by then.
+
+Fill
+   A fill writes the data macros and the tag, and takes the lookup's place
+   in the pipeline, because the SRAM has one port. Its data reaches the
+   crossbar in the next cycle from a fill register and is forwarded to the
+   oldest slot that waits on the entry. The outstanding bit is cleared, and
+   the entry is kept or freed by the same rule as a hit. Other waiting slots
+   look the line up again. If a conflicting fill has evicted it by then, the
+   entry reads memory again. Forwarding to the oldest slot guarantees
+   progress with a direct-mapped buffer.
+
+The tag read, tag compare and allocate form a loop that is the block's
+hardest timing path. It stays one cycle and is not pipelined, because the
+keep-or-free result of one compare feeds the next allocate.
+
+The merge table and its lookup pipeline are also described by the protocol
+models, whose decisions are kept with the models in the protocol document.
+
+Flush and tag walk
+------------------
+
+The flush keeps a fill that was requested before a flush from landing after
+it, and a newly enabled window from being served from old index lines.
+
+Request
+   A flush command (COMMAND bit 0, or CONTROL with ENABLE going from 0 to 1)
+   sets a one-cycle pulse flop ``flush_pulse`` in the cfg domain. Writes are
+   at least two cfg cycles apart, so two pulses never touch.
+
+Detect
+   The core domain samples the pulse every core cycle into ``flush_seen``,
+   in reset too. ``flush_pulse & ~flush_seen`` sets ``flush_pending``. A
+   pulse seen during a core reset is therefore consumed there, and the reset
+   walk serves it.
+
+Hold
+   The window compare is held while ``(flush_pulse & ~flush_seen) |
+   flush_pending | draining | walking``. The ENABLE bit and the pulse change
+   at the same cfg edge, and the first term holds the compare in that same
+   cycle. A request is never matched against a newly enabled window before
+   the hold is in place.
+
+Drain
+   Flush control waits until every request past the window compare, every
+   merge entry, every slot and the index read have finished, as shown by
+   the units' idle outputs.
+
+Walk
+   The walk takes 256 cycles. In cycle s it writes a zero tag to data set s
+   and to index set s[5:0]. The start of the walk clears ``flush_pending``,
+   so a flush that arrives during the walk sets it again and gets another
+   walk. The end of the walk adds one to WALKS and releases the hold.
+
+A core reset ends with the same walk, the reset walk, before any port is
+ready. STATUS.FLUSH_BUSY is ``flush_pulse | flush_pending | draining |
+flush walk running``, and STATUS.WALK is 1 while either walk runs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``core_clk``
+     - 1.25 ns
+     - Main domain, both data ports, all eight SRAMs
+   * - ``cfg_clk``
+     - 2.5 ns
+     - AXI4-Lite slave and window table. Edge-aligned and synchronous 1:2
+       with ``core_clk``.
+   * - ``scan_clk``
+     - 10 ns
+     - Scan shift only, asynchronous to both
+
+There are two modes. In ``func`` the block runs on ``core_clk`` and
+``cfg_clk`` with ``test_mode`` = 0 and ``scan_en`` = 0. In ``shift`` it runs
+on ``scan_clk`` alone with ``test_mode`` = 1 and ``scan_en`` = 1. Paths
+between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths, and the
+two trees are balanced to the same insertion delay. A path from a cfg flop
+to a core flop therefore has one core period.
+
+Each clock port enters a clock mux that selects ``scan_clk`` when
+``test_mode`` = 1, so each tree has its own mux. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells with SE tied to ``scan_en``, on the request queue
+entries, descriptors, merge entries, assembly slots, index line register,
+fill register and response register.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Limit or plan
+   * - ``core_clk`` insertion delay at SS
+     - At most 350 ps, so that the four instances balance
+   * - Nominal arrival
+     - Planned near 250 ps
+   * - Skew among flip-flops outside the schedule
+     - At most 80 ps
+   * - Scheduled offsets
+     - Only on SRAM clock pins and merge-loop flip-flops, each within
+       120 ps of nominal
+   * - Late offsets
+     - Within 350 ps less the latest nominal arrival, about 100 ps
+   * - Port registers
+     - No offset. Sign-off counts port budgets from the mean clock arrival
+       and holds registers on port paths close to it.
+
+The clock enters on the south edge. A trunk on M6 and M7 under a non-default
+rule carries it to the centre of the die, which keeps the nominal arrival
+near 250 ps. Early offsets cost no insertion delay, so the schedule prefers
+them. The candidates are an early data tag macro for the tag read, compare
+and allocate loop, early data macros for the path from the macro outputs
+through the crossbar to the slots, and late merge entries if the loop still
+needs time. Offsets are chosen from the worst paths of the placed design.
+Each goes into the offset table with its path and reason, and the table is
+compared with the routed database.
+
+Skew borrowed for a setup path comes back as hold at FF. The hold buffers
+that fix it must stay under 10% of standard-cell area, and at 56%
+utilization there is little room for them, so an offset is taken only where
+its hold cost has been checked at FF.
+
+Resets
+------
+
+Each reset pin passes a two-stage synchronizer of plain flip-flops in its own
+domain. Every other flip-flop takes the synchronized reset synchronously, and
+there is no asynchronous reset anywhere. ASAP7's scan flip-flop (SDFH, QN
+output only) has no asynchronous reset. A synchronous assertion also clears
+a domain at one edge, so the other domain never sees a half-cleared table.
+Every ready and valid output of a domain is gated with its synchronized reset
+(and, in the core domain, the reset walk), so no port completes a transfer
+while the logic behind it is in reset. The exact edges are given in the
+Porrima-SGE interface, Resets.
+
+A core reset alone aborts every request in flight, clears the queue, merge
+table, slots and memory port, and then runs the reset walk. A cfg reset
+alone clears the window table and the AXI4-Lite slave. Requests past the
+window compare finish with their snapshot, which is taken in the same cycle
+as the compare, so that a cfg reset between the two can never leave a
+request gathering from a cleared descriptor. The flush scheme above keeps
+each flush seen once across a reset of either domain. Leaving shift mode
+requires both resets.
+
+Scan
+----
+
+Scan is full scan. Every flip-flop is a scan flip-flop, on 16 chains of near
+equal length. These rules apply:
+
+* A chain never crosses between the ``core_clk`` and ``cfg_clk`` trees.
+* A chain never ends on a synchronizer's first stage.
+* Flip-flops are swapped to scan flip-flops after the floorplan and stitched
+  by location after global placement.
+* Clock gates are transparent in shift through SE = ``scan_en``.
+
+With about 10,500 flip-flops, about 1,350 of them in the cfg domain (eight
+descriptors of 157 bits and the slave), the plan is 14 core chains of about
+650 and two cfg chains of about 675. ``scan_in`` and ``scan_out`` are tied low
+in the RTL until stitching.
+
+Floorplan
+---------
+
+The outline below is provisional. It is derived from the planned cell count
+and becomes final when the first synthesis fixes the cell area.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Derivation
+     - Area (um2)
+   * - Scan flip-flops
+     - 10,500 x 0.3645 (SDFHx1, 1.35 x 0.27 um)
+     - 3,830
+   * - Other cells
+     - about 40,500 at a mean of 0.09
+     - 3,650
+   * - Standard cells, planned
+     -
+     - 7,500
+   * - ``fakeram_256x128`` (4)
+     - 4 x 16.72 x 84.0
+     - 5,618
+   * - ``fakeram7_64x256`` (2)
+     - 2 x 33.25 x 46.8
+     - 3,112
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 88
+   * - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - 375
+   * - Macros
+     -
+     - 9,193
+   * - Core at 56% utilization
+     - (7,500 + 9,193) / 0.56
+     - 29,809
+
+Utilization is counted as cell area plus macro area over core area. A core
+of 29,809 um2 at 1 wide by 1.5 tall is 141.0 um wide and 211.4 um tall. The
+planned die outline is 142 x 213 um, with the core about 0.5 um inside it on
+each side and snapped to the row grid (0.27 um rows, 0.054 um sites).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Measured after first synthesis
+     - Value
+     - Run
+   * - Standard-cell area
+     - not yet measured
+     -
+   * - Cell count
+     - not yet measured
+     -
+   * - Core and die outline
+     - not yet fixed
+     -
+
+Regions
+~~~~~~~
+
+Every macro has its pins on M4 along its west edge in R0, with the clock and
+address pins at the north end and ``rd_out`` at the south end. Macros keep
+that edge vertical (R0, MY, MX or R180). The macros obstruct M1 to M4, so
+M5 to M7 route over them. Pin faces that meet share a channel of at least
+12 um. Every macro has a 2 um halo on its other sides, and macros stay at
+least 10 um from the west and east edges, so that the port registers sit at
+the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - South band, y 0 to 90 um
+     - Data line buffer as two facing pairs with the crossbar in the two
+       14 um channels. Data tag macro at the band's north edge west of the
+       pairs, beside the merge table.
+   * - North band, y 161 to 213 um
+     - Index line buffer, I0 and I1 facing across a 40 um channel with the
+       index tag macro at its north end. Index line register below them.
+   * - West edge
+     - Host request pins and request queue in the north half, host response
+       pins and response register in the south half
+   * - East edge
+     - Memory pins above the south band, memory response and fill registers
+       at the edge
+   * - South edge, west part
+     - AXI4-Lite slave, clock, reset and scan pins, clock entry
+   * - Centre
+     - Window table and compare toward the west, address generators, merge
+       table, lookup scheduler, assembly slots
+
+A request flows from the north half of the west edge through the index
+stage in the north band, down through the address generators to the merge
+table. Lines come out of the south band through the crossbar to the slots
+and to the response register on the south half of the west edge. The data
+buffer, its tag macro and the merge loop sit nearest the clock entry, where
+the early offsets that the schedule wants are cheapest. Fills come from the
+middle of the east edge, north to the index buffer and south to the data
+buffer.
+
+Planned macro placement (die coordinates in um, lower-left corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 18 38
+
+   * - Macro
+     - Type
+     - Orient
+     - Lower left
+     - Pin face
+   * - D0
+     - ``fakeram_256x128``
+     - MY
+     - (33.12, 2.5)
+     - East, into channel D0-D1
+   * - D1
+     - ``fakeram_256x128``
+     - R0
+     - (63.84, 2.5)
+     - West, into channel D0-D1
+   * - D2
+     - ``fakeram_256x128``
+     - MY
+     - (84.56, 2.5)
+     - East, into channel D2-D3
+   * - D3
+     - ``fakeram_256x128``
+     - R0
+     - (115.28, 2.5)
+     - West, into channel D2-D3
+   * - TD
+     - ``fakeram7_256x34``
+     - R0
+     - (20.19, 44.5)
+     - West, toward the merge loop
+   * - I0
+     - ``fakeram7_64x256``
+     - MY
+     - (25.5, 163.7)
+     - East, into the index channel
+   * - I1
+     - ``fakeram7_64x256``
+     - R0
+     - (98.75, 163.7)
+     - West, into the index channel
+   * - TI
+     - ``fakeram7_64x28``
+     - R0
+     - (71.44, 204.5)
+     - West, 12.7 um from the pin face of I0
+
+The data pairs take 4 x 16.72 + 2 x 14 + 4 = 98.9 um, ending 10 um from the
+east edge. D1 and D2 stand back to back, 4 um apart (two halos). TD stands
+4 um west of D0 with its top level with the data macros, and its pin face is
+20 um from the west edge. The index pairs take 2 x 33.25 + 40 = 106.5 um,
+also ending 10 um from the east edge. The index channel is 40 um wide so
+that TI (14.63 um) fits with at least 12 um between each of its long sides
+and the facing pin edge. The rows of the centre, about 70 um tall, hold the
+merge loop just north of TD.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 52
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span
+   * - West
+     - 584
+     - M4, M6
+     - Host request (59) in the north half, host response (525) in the
+       south half
+   * - East
+     - 572
+     - M4, M6
+     - Memory request (50) and response (522), above the south band
+   * - South
+     - 145
+     - M5
+     - West part, about x 2 to 31 um: AXI4-Lite (106), clocks (3), resets
+       (2), test (2), scan (32)
+   * - North
+     - 0
+     -
+     - Index buffer stands against it
+
+Power
+-----
+
+The grid uses M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps
+as the block's supply pins, with no metal above M7. The macros have their
+supply on M4 and connect through the M5 straps that cross them. Routing uses
+M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Load
+     - Power (planned)
+     - Where
+   * - ``fakeram_256x128`` (4)
+     - 4 mW each, 16 mW
+     - South band
+   * - ``fakeram7_256x34``
+     - 2 mW
+     - South band
+   * - ``fakeram7_64x256`` (2)
+     - 4 mW each, 8 mW
+     - North band
+   * - ``fakeram7_64x28``
+     - 2 mW
+     - North band
+   * - Macros in all
+     - 28 mW, 18 mW of it in the south band
+     -
+   * - Standard cells
+     - from the workload run's activity, not yet measured
+     -
+
+Static IR drop must stay within 3% of the supply on each rail, VDD and VSS
+apart, which is 18.9 mV at 0.63 V. It is analysed with feed points where the
+block's M7 straps cross the chip's M8 rails, taken as one VDD and one VSS rail
+every 20 um, not along the whole length of the straps. The chip's own drop
+above M7 adds to the block's, so this 3% is the block's share of the chip
+budget. The M7 straps are planned as VDD and VSS pairs every 10 um, which
+gives about 14 pairs across the die and ten feed points on each strap. The
+pitch is kept or tightened once the IR analysis of the routed database has
+run, and the south band, which draws most of the macro power, is checked
+first.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 22 22
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Inside, input path
+     - Inside, output path
+   * - ``host_*``
+     - core_clk
+     - 500 ps
+     - 550 ps
+     - 720 ps
+     - 670 ps
+   * - ``mem_*``
+     - core_clk
+     - 650 ps
+     - 600 ps
+     - 570 ps
+     - 620 ps
+   * - ``cfg_*``
+     - cfg_clk
+     - 1,100 ps
+     - 1,000 ps
+     - 1,340 ps
+     - 1,440 ps
+   * - ``scan_in``, ``scan_out``
+     - scan_clk
+     - 3,000 ps
+     - 3,000 ps
+     - 6,940 ps
+     - 6,940 ps
+
+The inside budget is the period less the port delay and the setup
+uncertainty. The delays are maxima, and the minimum delays are 0. Port
+delays count from the mean clock arrival at the block's registers, so
+insertion delay neither adds to nor takes from these budgets. Every input
+is driven by ``BUFx4_ASAP7_75t_R``. Outputs carry 3 fF, and memory outputs
+10 fF, because the memory controller sits across the channel. Every port is
+registered at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 1.25 ns
+     - 30 ps
+     - 10 ps
+   * - ``cfg_clk``
+     - 2.5 ns
+     - 60 ps
+     - 10 ps
+   * - ``scan_clk``
+     - 10 ns
+     - 60 ps
+     - 10 ps
+
+Setup is signed off at SS, 0.63 V, 100 C with OCV, and hold at SS and FF.
+The reset pins are synchronized in the block and carry a bound to the first
+synchronizer stage instead of a hold check.
+
+Other targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Limit
+   * - Hold buffers
+     - Under 10% of standard-cell area
+   * - SLVT cells
+     - At most 32% of cells, LVT and RVT free
+   * - Starting utilization
+     - 56%
+   * - Outline
+     - Rectangle 1 wide by 1.5 tall, fixed at RTL freeze
+   * - All-hit latency
+     - At most 16 core cycles (plan 10)
+   * - All-hit rate, 4-byte elements in two lines
+     - One line every two cycles
+
+Utilization, aspect ratio, insertion delay, skew and scheduled offsets, the
+hold-buffer share, the SLVT share, the scan-shift simulation through every
+chain and the four-state reset simulation are measured by the project's own
+scripts. Everything else is judged by ``signoff``. Which tool runs each step
+of the flow is listed in tools/README.rst.
