@@ -1,0 +1,175 @@
+Porrima-SGE design review
+=========================
+
+The plan was reviewed against the Porrima-SGE requirements before design
+work began, in three separate readings: ordinary operation, then limits,
+errors and mode changes, then the budgets. Each reading worked from the
+requirements and the plan alone, took concrete cases through the plan step
+by step and kept only faults that it could show with a failing case. Every
+finding was fixed in the plan, and the specification carries the fix. A
+second reading of the revised plan found the three cases SR1 to SR3.
+
+Testbench runs are named by their ``+test=`` argument. The protocol models
+run with ``make model``. Layout checks are named by the run that will cover
+them. No test, model or layout run has been made yet, so every row still
+stands as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR1
+     - Dense lines N and N+1 both need line A. A's tag compare for N hits
+       in the cycle in which N+1's lanes match A's entry, and the entry is
+       freed because only N's slot was counted. N+1 then waits forever, or
+       gets the words of a new line that took the entry. A fill has the
+       same gap.
+     - high
+     - An entry is kept when another slot waits on it or a lane matches it
+       in the same cycle.
+     - ``+test=repeat`` (one dense line twice back to back),
+       ``+test=workload`` (sliding pattern), ``+test=merge`` (fill in the
+       cycle a lane joins its entry), ``make model``
+     - not yet run
+   * - DR2
+     - With four slots held about 6 to 7 cycles each, more than one
+       register added on long wires gives one line every 2.25 to 2.5
+       cycles, below the required rate.
+     - medium
+     - Six slots. A slot is held from cycle 4 to cycle 9, and up to six
+       added cycles fit within the span and the 16-cycle limit.
+     - ``+test=workload`` (hit cycles per line at most 2.0, sliding
+       pattern included). The runs table records each register the
+       floorplan adds.
+     - not yet run
+   * - DR3
+     - A data read is outstanding, software changes the line and writes a
+       flush, the walk clears the set, and the old fill then lands with a
+       valid tag. Stale data is served after a completed flush. An index
+       read across a re-enable with a new index base does the same.
+     - high
+     - A flush, and a window enable, holds new requests at the window
+       compare, drains every request, merge entry and index read, walks the
+       tags and resumes.
+     - ``+test=config`` (flush and re-enable with a data read and an index
+       read outstanding, memory changed before it answers)
+     - not yet run
+   * - DR4
+     - 8-byte elements with a data base ending in 0x4 and index 7 put an
+       element across two words or two lines, which the word-select
+       crossbar can't assemble.
+     - medium
+     - The data base is aligned to the element size and its low bits read
+       as 0.
+     - ``+test=config`` (descriptor written with low base bits set reads
+       back aligned and gathers correctly)
+     - not yet run
+   * - DR5
+     - A cfg reset clears the window table between the window compare and
+       the descriptor snapshot. A request that matched gathers from base 0
+       and returns no error.
+     - high
+     - Compare and snapshot read the table in the same cycle.
+     - ``+test=cfg_reset`` (cfg reset in mid-traffic at each core phase,
+       every response checked)
+     - not yet run
+   * - DR6
+     - A reset asserted asynchronously into synchronous-reset flip-flops
+       lets a handshake complete at the reset edge and clears some window
+       bits an edge before others, so the core sees a half-cleared enabled
+       window.
+     - medium
+     - Assertion and release are both synchronized. Ready and valid
+       outputs are low from the first edge of the synchronized reset.
+     - ``+test=core_reset``, ``+test=cfg_reset`` (each reset alone in
+       mid-traffic, no handshake in reset, access in the first cycle
+       after)
+     - not yet run
+   * - DR7
+     - The clock enters on the south edge. With the data macros at the far
+       end of the tree and offsets of 120 ps either way, the latest sink
+       arrives after 350 ps.
+     - medium
+     - Late offsets are budgeted against 350 ps. A trunk on M6 and M7 runs
+       to the die centre. Data buffer and merge loop sit nearest the clock
+       entry.
+     - Clock-tree run: the project's insertion, skew and offset script on
+       the routed database, with the offset table compared
+     - not yet run
+   * - DR8
+     - With a 512-bit register between the data macros and the crossbar,
+       an early data-macro clock serves no path but costs setup on the
+       address and fill paths. An offset without a path breaks the offset
+       table's rule.
+     - medium
+     - The crossbar takes the macro outputs in the tag-compare cycle.
+       Offsets are chosen from the placed design's worst paths, each with
+       its path.
+     - Offset table against the routed database, each row with its slack
+       with and without the offset
+     - not yet run
+   * - DR9
+     - Flush events cross between the domains as toggles. A reset of one
+       domain alone clears its half of the toggle pair and creates a
+       spurious flush or loses one.
+     - medium
+     - A one-cycle cfg pulse with a core edge detect whose sampling flop
+       runs in reset too, so each flush is seen once.
+     - ``+test=core_reset``, ``+test=cfg_reset`` (flush just before and
+       after each reset, walks counted in WALKS)
+     - not yet run
+   * - DR10
+     - The IR analysis put feed points at an unstated pitch of the chip's
+       M8 rails, so the 3% check could be run against any feed.
+     - medium
+     - One VDD and one VSS M8 rail every 20 um, stated in the integration
+       notes.
+     - Sign-off IR check with feed points at those crossings
+     - not yet run
+   * - SR1
+     - An entry misses and goes outstanding. A second lookup of the same
+       entry, started in the cycle of the miss, also misses and sends a
+       duplicate read with the same tag. The first response fills, the
+       entry is freed and taken by another line, and the late duplicate
+       then lands as that line's data.
+     - high
+     - A compare of an entry that is already outstanding is cancelled and
+       places nothing.
+     - ``+test=review``, ``make model``
+     - not yet run
+   * - SR2
+     - A window is enabled with a new index base. A request reaches the
+       window compare before the flush has taken hold and is served from
+       index lines left from the window's earlier use.
+     - high
+     - The ENABLE bit and the flush pulse change at the same cfg edge, and
+       the pulse holds the compare in that cycle, before the core's flush
+       state is set.
+     - ``+test=review``
+     - not yet run
+   * - SR3
+     - Registers added on the crossbar path delay the data to the slots.
+       By the time it arrives, its entry has been freed and reused, and a
+       slot that selects its elements by entry number places the wrong
+       line's words.
+     - high
+     - The served elements are chosen at the compare and carried as a
+       mask with the data through every added register.
+     - ``+test=review``, ``make model``
+     - not yet run
+
+Lesser points raised and settled in the plan: overlapping windows (the
+lowest-numbered enabled window serves), the window length (at most 2^30
+dense lines, matching the index tag), an outstanding entry is never looked
+up, a fill takes a lookup's place in the pipeline, a flush during a walk gets
+a walk of its own, and the index tag macro's pins lie on its short edge. The
+platform's behavioural SRAM models merge a write into the stored word, and
+two of the four macro types have none, so the project writes its own
+models. One outstanding index read makes a sweep of index misses slow, which
+the requirements leave open.

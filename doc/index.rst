@@ -1,0 +1,38 @@
+Porrima-SGE
+===========
+
+Porrima-SGE is the indirection-vector gather engine of the CXL
+memory-expansion controller, built as the flat ASAP7 block ``porrima`` at
+800 MHz with eight SRAM macros. A host read of a line in a remapped window
+returns a dense line gathered from memory through an index vector.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   specification
+   protocol
+   integration
+   design_review
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Content
+   * - Interface
+     - Ports, handshakes, registers, function, resets and ordering rules.
+       The testbench is written from it.
+   * - Specification
+     - Units, pipeline, merge table, flush, clocks, resets, scan,
+       floorplan, power and timing budgets
+   * - Protocol models
+     - The merge-table models, what they check and the decisions they
+       forced
+   * - Integration notes
+     - What the chip team needs to place, clock, power and time the block,
+       and the hand-off views
+   * - Design review
+     - Findings of the plan's review, their fixes and the tests that cover
+       them
