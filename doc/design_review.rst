@@ -11,7 +11,7 @@ second reading of the revised plan found the three cases SR1 to SR3.
 
 Testbench runs are named by their ``+test=`` argument. The protocol models
 run with ``make model``. Layout checks are named by the run that will cover
-them. No test, model or layout run has been made yet, so every row still
+them. No test, model or layout run has been made yet, so each row still
 stands as planned.
 
 .. list-table::
@@ -55,7 +55,7 @@ stands as planned.
        read across a re-enable with a new index base does the same.
      - high
      - A flush, and a window enable, holds new requests at the window
-       compare, drains every request, merge entry and index read, walks the
+       compare, drains all requests, merge entries and index reads, walks the
        tags and resumes.
      - ``+test=config`` (flush and re-enable with a data read and an index
        read outstanding, memory changed before it answers)
@@ -160,7 +160,7 @@ stands as planned.
        line's words.
      - high
      - The served elements are chosen at the compare and carried as a
-       mask with the data through every added register.
+       mask with the data through any added register.
      - ``+test=review``, ``make model``
      - not yet run
 

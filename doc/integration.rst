@@ -100,7 +100,7 @@ asynchronously. Hold each one low for at least two edges of its clock, with
 the clock running.
 
 The host fabric and the memory controller must share ``core_rst_n`` with the
-block. A core reset aborts every request in flight without a response, and
+block. A core reset aborts all requests in flight without a response, and
 no memory response may cross it. The AXI4-Lite master must be reset with
 ``cfg_rst_n``, because a transaction in progress is dropped. Either reset
 may be applied alone. What each one does at the ports is given in the

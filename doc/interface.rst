@@ -281,7 +281,7 @@ Every interface follows the same valid/ready rules.
   example while its 16-entry request queue is full. You must not rely on a
   particular queue depth.
 * ``mem_resp_ready`` is high at all times except during a core reset and
-  the reset walk that follows it. Memory data is never refused in operation.
+  the reset walk that follows it. Outside these times memory data is always accepted.
 * No port accepts a transfer while the logic behind it is in reset (see
   `Resets`_).
 
@@ -406,7 +406,9 @@ Global registers
        walk included. Wraps at 2^16. Bits [31:16] read 0.
 
 FLUSH_BUSY is 1 from the cfg edge at which a flush request is accepted
-until the walk that serves it ends. A flush request is a write of 1 to
+until the walk that serves it ends. The one exception is a flush served by
+the walk after a core reset, which shows in WALK instead (see `Core reset
+alone`_). A flush request is a write of 1 to
 COMMAND bit 0, or a write to CONTROL that takes ENABLE from 0 to 1. WALK is
 1 while a tag walk runs, either the walk after a core reset or a flush walk.
 
@@ -517,8 +519,8 @@ Host responses return in request order. Tags are not interpreted, so the
 host may reuse a tag while a request with it is outstanding. Memory
 responses may return in any order.
 
-If the memory answers every read and the host eventually raises
-``host_resp_ready``, every accepted request gets its response, outside a
+If the memory answers all reads and the host eventually raises
+``host_resp_ready``, each accepted request gets its response, outside a
 core reset.
 
 Memory request tags
@@ -611,9 +613,9 @@ change during reset, so you should judge them only with their valid.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset aborts every request in flight, and their responses are never
+A core reset aborts all requests in flight, and their responses are not
 sent. It clears the request queue, the merge table, the assembly slots and
-the memory port. After release the reset walk invalidates every line of
+the memory port. After release the reset walk invalidates all lines of
 both buffers, and STATUS.WALK reads 1 while it runs. At its end WALKS reads
 1 and ``host_req_ready`` and ``mem_resp_ready`` rise. The window table and
 the AXI4-Lite slave are not touched, so enabled windows stay enabled and a
@@ -651,7 +653,7 @@ edge j+2 and takes effect there.
 Leaving scan shift
 ~~~~~~~~~~~~~~~~~~
 
-Scan shift leaves every flip-flop in an arbitrary state. To return to
+Scan shift leaves the flip-flops in an arbitrary state. To return to
 functional mode, set ``scan_en`` = 0 and ``test_mode`` = 0, start
 ``core_clk`` and ``cfg_clk``, and then assert both ``core_rst_n`` and
 ``cfg_rst_n`` for at least two edges of their clocks. You may release the
@@ -666,9 +668,9 @@ or gathered data in memory, make sure the change has reached memory and
 then write 1 to COMMAND bit 0. Enabling a window also requests a flush,
 because index lines are tagged relative to their window.
 
-A flush holds every request that has not yet passed the window compare.
-It waits until every request past the compare has been answered and every
-memory read has returned, and then walks both tag macros for 256 cycles.
+A flush holds all requests that have not yet passed the window compare.
+It waits until all requests past the compare have been answered and all
+memory reads have returned, and then walks both tag macros for 256 cycles.
 The held requests then pass again. Host requests are still accepted into
 the queue while it has room, and responses keep their order.
 
@@ -695,12 +697,12 @@ requests meet on one address or one resource.
        together.
    * - A line in flight
      - A request whose element lies in a line that is already being read
-       joins that read. The block never has two data reads outstanding for
-       one line address.
+       joins that read. Two data reads for one line address are not
+       outstanding at the same time.
    * - Several requests on one line
      - Each request receives the line's data. They are served in request
        order, the oldest first. Between two flushes, and with memory
-       unchanged, every request sees the same data for the line.
+       unchanged, all of them see the same data for the line.
    * - One index line for two requests
      - With 8-byte elements, dense lines 2m and 2m+1 use one index line.
        The index stage serves one request at a time and stalls on a miss,
@@ -710,7 +712,7 @@ requests meet on one address or one resource.
      - The data buffer is direct-mapped on line[7:0] and the index buffer
        on IL[5:0]. A later fill replaces the earlier line. A request that
        still needs the evicted line reads it again. Data stays correct and
-       every request completes, only more memory reads are seen. Repeated
+       all requests complete, only more memory reads are seen. Repeated
        reads of one line are allowed in this case.
    * - Fill against lookup
      - A memory fill takes priority over a buffer lookup in the same cycle.

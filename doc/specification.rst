@@ -14,7 +14,7 @@ address generation shifts and never multiplies.
 The block is one flat ASAP7 block, ``porrima``, with eight SRAM macros. It
 runs at 800 MHz and is signed off at SS, 0.63 V, 100 C with 5% OCV, and at FF
 for hold. The controller carries four instances, one per DDR5 channel pair.
-What you can see at the ports and registers, including every ordering rule,
+What you can see at the ports and registers, including the ordering rules,
 is given in the Porrima-SGE interface. This document gives the structure
 that implements it, the floorplan and the clock, reset, scan and power plans.
 
@@ -157,7 +157,7 @@ so that an early clock on the data macros serves a real path.
 
 A new dense line can enter every max(ceil(E / LANES), n) cycles, with E the
 elements per line and n the memory lines they lie in. The lookup scheduler
-reads one line a cycle, and the crossbar places every element of that line
+reads one line a cycle, and the crossbar places all elements of that line
 in one cycle.
 
 Unit interfaces
@@ -233,13 +233,13 @@ alternates between index and data reads when both wait.
 Merge table
 -----------
 
-The merge table holds every memory line that an assembly slot still needs.
+The merge table holds each memory line that an assembly slot still needs.
 Each of its 16 entries holds {valid, line[39:0], outstanding}. The entry
 number is the tag of the entry's data read.
 
 Allocate
    Each cycle, every lane of the group in the merge stage is compared with
-   every valid entry and with the other lanes. A lane that matches an entry
+   all valid entries and with the other lanes. A lane that matches an entry
    takes it. Each distinct unmatched line allocates the lowest free entry.
    When too few entries are free, the whole group stalls.
 
@@ -253,8 +253,8 @@ Compare
    served are chosen then, as the oldest waiting slot's unplaced elements on
    that entry, and are marked as no longer waiting. That element mask
    travels with the data to the slot through any register that the
-   floorplan adds on the crossbar path. The slot never finds its elements by
-   entry number when the data arrives, since the entry may have been freed
+   floorplan adds on the crossbar path. The slot does not look up its elements
+   by entry number when the data arrives, since the entry may have been freed
    and taken by another line by then.
 
 Keep or free
@@ -314,8 +314,8 @@ Hold
    the hold is in place.
 
 Drain
-   Flush control waits until every request past the window compare, every
-   merge entry, every slot and the index read have finished, as shown by
+   Flush control waits until all requests past the window compare, all
+   merge entries, all slots and the index read have finished, as shown by
    the units' idle outputs.
 
 Walk
@@ -414,11 +414,11 @@ Every ready and valid output of a domain is gated with its synchronized reset
 while the logic behind it is in reset. The exact edges are given in the
 Porrima-SGE interface, Resets.
 
-A core reset alone aborts every request in flight, clears the queue, merge
+A core reset alone aborts all requests in flight, clears the queue, merge
 table, slots and memory port, and then runs the reset walk. A cfg reset
 alone clears the window table and the AXI4-Lite slave. Requests past the
 window compare finish with their snapshot, which is taken in the same cycle
-as the compare, so that a cfg reset between the two can never leave a
+as the compare, so that a cfg reset between the two cannot leave a
 request gathering from a cleared descriptor. The flush scheme above keeps
 each flush seen once across a reset of either domain. Leaving shift mode
 requires both resets.
