@@ -406,9 +406,9 @@ Global registers
        walk included. Wraps at 2^16. Bits [31:16] read 0.
 
 FLUSH_BUSY is 1 from the cfg edge at which a flush request is accepted
-until the walk that serves it ends. The one exception is a flush served by
-the walk after a core reset, which shows in WALK instead (see `Core reset
-alone`_). A flush request is a write of 1 to
+until the walk that serves it ends, which may be the reset walk after a
+core reset. While the core domain is itself in reset, FLUSH_BUSY reads 1
+only in the cfg cycle after a flush request is accepted. A flush request is a write of 1 to
 COMMAND bit 0, or a write to CONTROL that takes ENABLE from 0 to 1. WALK is
 1 while a tag walk runs, either the walk after a core reset or a flush walk.
 
@@ -623,8 +623,10 @@ transaction in progress on the control port completes normally.
 
 A flush request that has not yet been served when the core reset begins,
 or that arrives during the core reset, is served by the reset walk. It
-causes no further walk. While the core domain is in reset and before its
-walk starts, STATUS reads 0 and WALKS reads 0.
+causes no further walk, and FLUSH_BUSY stays 1 until the reset walk ends.
+While the core domain is in reset and before its walk starts, STATUS reads
+0, apart from the cfg cycle after a flush request is accepted, and WALKS
+reads 0.
 
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~

@@ -325,8 +325,12 @@ Walk
    walk. The end of the walk adds one to WALKS and releases the hold.
 
 A core reset ends with the same walk, the reset walk, before any port is
-ready. STATUS.FLUSH_BUSY is ``flush_pulse | flush_pending | draining |
-flush walk running``, and STATUS.WALK is 1 while either walk runs.
+ready. A flush that is pending, or whose walk is running, when the core
+reset begins, or that arrives during the reset, is served by the reset walk.
+STATUS.FLUSH_BUSY is ``flush_pulse | flush_pending | draining | flush walk
+running``, where a reset walk that serves a flush counts as a flush walk.
+STATUS.WALK is 1 while either walk runs. Both read 0 while the core domain
+is itself in reset, apart from the cfg-side pulse.
 
 Clocks
 ------
