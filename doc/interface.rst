@@ -676,9 +676,10 @@ memory reads have returned, and then walks both tag macros for 256 cycles.
 The held requests then pass again. Host requests are still accepted into
 the queue while it has room, and responses keep their order.
 
-To wait for a flush, poll STATUS until it reads 0, or read WALKS before the
-flush and poll until it has changed. A flush requested while a walk runs is
-served by another walk after it.
+To wait for a flush, poll STATUS until FLUSH_BUSY reads 0. A flush
+requested while a walk runs is served by another walk after it, so WALKS can
+change before your flush is served. A core reset in the meantime serves the
+flush with its reset walk.
 
 Where requests meet
 -------------------
@@ -694,9 +695,10 @@ requests meet on one address or one resource.
      - Outcome
    * - Lanes on one line
      - Elements of one request that lie in one memory line share one merge
-       entry and cause at most one memory read for that line. The same
-       holds for elements of different requests that are in flight
-       together.
+       entry and cause at most one memory read for that line. Elements of
+       other requests in the same line join that entry while it is held
+       and cause no further read, unless a conflicting fill evicts the line
+       (see two lines in one set).
    * - A line in flight
      - A request whose element lies in a line that is already being read
        joins that read. Two data reads for one line address are not
