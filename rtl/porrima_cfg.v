@@ -314,13 +314,13 @@ module porrima_cfg (
 
   porrima_clock_gate u_read_data_gate (
     .clk(clk),
-    .enable(read_do),
+    .enable(read_do | reset),
     .scan_en(scan_en),
     .gated_clk(read_data_clk)
   );
 
   always @(posedge read_data_clk) begin
-    rdata_q <= read_value;
+    rdata_q <= reset ? 32'd0 : read_value;
   end
 
   always @(posedge clk) begin

@@ -62,7 +62,7 @@ module porrima_memport (
 
   porrima_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_load),
+    .enable(out_load | reset),
     .scan_en(scan_en),
     .gated_clk(out_clk)
   );
@@ -74,8 +74,13 @@ module porrima_memport (
     .gated_clk(spare_clk)
   );
 
+  // Clear the request payload in reset, so the port shows no unknown value
   always @(posedge out_clk) begin
-    out_request <= spare_valid ? spare_request : incoming;
+    if (reset) begin
+      out_request <= 48'd0;
+    end else begin
+      out_request <= spare_valid ? spare_request : incoming;
+    end
   end
 
   always @(posedge spare_clk) begin
