@@ -95,6 +95,7 @@ module porrima #(
 
   // Control registers
   wire flush_pulse;
+  wire table_settling;
   wire status_flush_busy;
   wire status_walk;
   wire [15:0] walks;
@@ -131,6 +132,7 @@ module porrima #(
     .core_walk(status_walk),
     .core_walks(walks),
     .flush_pulse(flush_pulse),
+    .table_settling(table_settling),
     .window_enable(window_enable),
     .window_elem8(window_elem8),
     .window_wrap(window_wrap),
@@ -162,6 +164,9 @@ module porrima #(
     .status_walk(status_walk),
     .walks(walks)
   );
+
+  // Hold the compare during a flush and while a window end is recomputed
+  wire compare_hold = hold | table_settling;
 
   // Request queue
   wire head_valid;
@@ -203,7 +208,7 @@ module porrima #(
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
-    .hold(hold),
+    .hold(compare_hold),
     .head_valid(head_valid),
     .head_take(head_take),
     .head_line(head_line),

@@ -31,6 +31,7 @@ module porrima_cfg (
 
   // flush request and window table
   output flush_pulse,
+  output table_settling,
   output [7:0] window_enable,
   output [7:0] window_elem8,
   output [7:0] window_wrap,
@@ -122,13 +123,26 @@ module porrima_cfg (
   wire length_above_limit = merged_length[31] | (merged_length[30] & (|merged_length[29:0]));
   wire [30:0] clamped_length = length_above_limit ? 31'h4000_0000 : merged_length[30:0];
 
-  wire [39:0] new_start_lo_word = {old_start[39:32], merged_start_lo};
-  wire [39:0] new_start_hi_word = {merged_start_hi, old_start[31:0]};
-  wire [39:0] new_start = (write_word == WORD_START_LO) ? new_start_lo_word : ((write_word == WORD_START_HI) ? new_start_hi_word : old_start);
-  wire [30:0] new_length = (write_word == WORD_LENGTH) ? clamped_length : old_length;
+  // Recompute the window end one cycle after a start or length write
+  // The add is taken off the AXI input path. While it is pending the core
+  // holds its window compare, so no request sees a stale end.
+  reg end_pending;
+  reg [2:0] end_window;
 
-  // Precompute the window end for the core-side compare
-  wire [40:0] new_end = {1'b0, new_start} + {10'd0, new_length};
+  wire end_source_write = write_do & write_to_window & (|write_strobe) & ((write_word == WORD_START_LO) | (write_word == WORD_START_HI) | (write_word == WORD_LENGTH));
+  wire [39:0] end_start = window_start[40*end_window +: 40];
+  wire [30:0] end_length = window_length[31*end_window +: 31];
+  wire [40:0] new_end = {1'b0, end_start} + {10'd0, end_length};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      end_pending <= 1'b0;
+      end_window <= 3'd0;
+    end else begin
+      end_pending <= end_source_write;
+      end_window <= write_window;
+    end
+  end
 
   wire [1:0] new_control = write_strobe[0] ? write_data[1:0] : {old_elem8, old_enable};
   wire enable_rise = write_to_window & (write_word == WORD_CONTROL) & write_strobe[0] & write_data[0] & ~old_enable;
@@ -147,7 +161,7 @@ module porrima_cfg (
       wire index_hi_load = reset | (selected & (write_word == WORD_INDEX_HI));
       wire data_lo_load = reset | (selected & (write_word == WORD_DATA_LO));
       wire data_hi_load = reset | (selected & (write_word == WORD_DATA_HI));
-      wire end_load = start_lo_load | start_hi_load | length_load;
+      wire end_load = reset | (end_pending & (end_window == w));
       wire start_lo_clk;
       wire start_hi_clk;
       wire length_clk;
@@ -345,5 +359,6 @@ module porrima_cfg (
   assign cfg_rdata = rdata_q;
   assign cfg_rresp = rresp_q;
   assign flush_pulse = flush_pulse_q;
+  assign table_settling = end_pending;
 
 endmodule
