@@ -75,7 +75,7 @@ module porrima_flush (
   end
 
   assign hold = detect | flush_pending | walking;
-  assign block = reset | (walking & walk_after_reset);
+  assign block = reset | walk_after_reset;
   assign walk_active = walking & ~reset;
   assign walk_set = walk_count;
   assign status_flush_busy = flush_busy & ~reset;
