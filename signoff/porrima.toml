@@ -1,0 +1,52 @@
+# Porrima-SGE sign-off configuration
+
+include = "signoff/porrima.limits.toml"
+design = "design.json"
+patience = 3
+
+# cfg_clk is divided from the same PLL as core_clk, edge aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/porrima/base/1_2_yosys.v"
+def = "build/flow/results/asap7/porrima/base/6_final.def"
+gds = "build/flow/results/asap7/porrima/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/porrima_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/porrima_shift.sdc"]
+
+# SRAM macros: kit views, the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.v"]
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each taken through a two-stage synchronizer in its own clock domain"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
