@@ -1,0 +1,17 @@
+# Tool command lines
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# synthesis: NETLIST REPORTS STAGES [units] -- RTL files
+SYNTHESIS = $(GATESYN) tools/synth.tcl
+
+# place and route: the flow's make runs this tool in place of openroad
+PLACE_AND_ROUTE = OPENROAD_EXE=$(LAYPNR)
+
+# a batch script on a layout database
+LAYOUT_BATCH = $(LAYPNR) -no_init -no_splash -threads 8 -exit
+
+# equivalence: RTL against a netlist, in a work folder (tools/equivalence.sh WORK NETLIST STAGES RTL files)
+EQUIVALENCE = tools/equivalence.sh
