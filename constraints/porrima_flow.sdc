@@ -60,6 +60,12 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 1000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
+# idle scan ports in functional mode
+set_input_delay {*}$core_outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
 # every data port against the tester clock, for shift
 set scan_outside [at_mean_arrival scan_clk]
 set tester_inputs [get_ports {host_req_valid host_req_addr[*] host_req_tag[*] host_req_write host_resp_ready

@@ -72,6 +72,10 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
-# scan_in and scan_out carry data only while scan_en is 1, which this mode holds at 0, so nothing outside the block drives or reads them here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The tester leaves scan_clk, scan_in and scan_out idle in this mode.
+# Half a core period on each side keeps their paths timed and short.
+set scan_ports_in [get_ports {scan_clk scan_in[*]}]
+set_input_delay {*}$core_outside -max 625 $scan_ports_in
+set_input_delay {*}$core_outside -min 0 $scan_ports_in
+set_output_delay {*}$core_outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
