@@ -45,13 +45,15 @@ for ((i = 1; i < ${#libs[@]}; i += 2)); do
     lib_list+="'in/lib/$name', "
 done
 
-# job: the shift enable held off, every clock listed
+# job: registers paired by name, the shift enable held off, every clock listed
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: porrima
 verilog_design2_top: porrima
 liberty_files: [${lib_list%, }]
-mode: replace
+registers: paired
 golden_x: free
 coarse_cells: true
 clock: [core_clk, cfg_clk, scan_clk]
@@ -59,7 +61,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 8
-budget_wall_s: 1800
+budget_wall_s: 1200
 report_json: report.json
 log_file: eqcheck.log
 JOB
