@@ -1,0 +1,96 @@
+# Porrima layout flow targets
+
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/porrima/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/porrima/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+SYNTH_DIR := $(FLOW_WORK)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/porrima.v
+PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.check.v
+SIGNOFF_CONFIG ?= signoff/porrima.toml
+
+FLOW_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base
+FLOW_SCRIPTS = flow/flow.mk tools/tools.mk flow/config.mk constraints/porrima_flow.sdc
+
+.PHONY: synth synth-units floorplan place early eqcheck check-floorplan check-floorplan-bad layout-picture
+
+# Run a stage when the content of its inputs has changed since its last good run, or its result is missing.
+# $(1) stage, $(2) inputs, $(3) result, $(4) command
+define staged
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $(2) | sha256sum | cut -c1-64 > $(FLOW_STAMPS)/$(1).want
+	@if [ -f $(3) ] && cmp -s $(FLOW_STAMPS)/$(1).want $(FLOW_STAMPS)/$(1).done; then \
+	    echo "$(1): inputs unchanged, $(3) kept"; \
+	else \
+	    echo "$(1): running"; \
+	    start=$$(date +%s); \
+	    rm -f $(FLOW_STAMPS)/$(1).done; \
+	    ( $(4) ) || { echo "$(1): FAILED"; exit 1; }; \
+	    mv $(FLOW_STAMPS)/$(1).want $(FLOW_STAMPS)/$(1).done; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# synthesis
+synth:
+	$(call staged,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SCRIPTS),$(SYNTH_NETLIST), \
+	    mkdir -p $(SYNTH_DIR) && \
+	    $(SYNTHESIS) $(SYNTH_NETLIST) $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages -- $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
+
+# cell counts by unit, with every module kept apart
+synth-units:
+	$(call staged,synth-units,$(RTL_FILES) tools/synth.tcl $(FLOW_SCRIPTS),$(SYNTH_DIR)/units/synth_units.txt, \
+	    mkdir -p $(SYNTH_DIR)/units && \
+	    $(SYNTHESIS) $(SYNTH_DIR)/units/unused.v $(SYNTH_DIR)/units $(SYNTH_DIR)/units/stages units -- $(RTL_FILES) \
+	    > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; })
+
+# floorplan: scan swap, macros, taps and grid
+floorplan: synth
+	$(call staged,floorplan,$(SYNTH_NETLIST) flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb, \
+	    mkdir -p $(FLOW_RESULTS) && \
+	    cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
+	    cp constraints/porrima_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	    $(FLOW_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	        do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# placement: first global placement, scan stitch, pins, global placement
+place: floorplan
+	$(call staged,place,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/export_layout.tcl $(FLOW_SCRIPTS),$(PLACED_DEF), \
+	    $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	    LAYOUT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST) \
+	        $(LAYOUT_BATCH) flow/export_layout.tcl > $(FLOW_LOGS)/3_3_export.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/3_3_export.log; exit 1; })
+
+# sign-off's early checks on the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
+
+# placed netlist against the RTL, with scan held off
+eqcheck: place
+	$(call staged,eqcheck,$(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh $(FLOW_SCRIPTS),$(FLOW_WORK)/equivalence/job.yaml, \
+	    $(EQUIVALENCE) $(FLOW_WORK)/equivalence $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES))
+
+# floorplan and scan targets on the placed layout
+check-floorplan: place
+	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the same check on a layout that breaks it, which must fail
+check-floorplan-bad:
+	@if PLACED_DEF=tests/cases/floorplan_bad.def FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+	    cat $(FLOW_WORK)/check_floorplan_bad.log; echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW_WORK)/check_floorplan_bad.log
+	@for rule in outline pins macros; do \
+	    grep -q "^FAIL $$rule" $(FLOW_WORK)/check_floorplan_bad.log || { echo "check-floorplan-bad: no $$rule failure"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the bad layout fails as expected"
+
+# picture of the placed layout
+layout-picture: place
+	PLACED_DEF=$(PLACED_DEF) PICTURE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
