@@ -1,0 +1,21 @@
+# Layout picture from a DEF
+#
+# PLACED_DEF=... PICTURE=out.png QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeram7_256x34} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PLACED_DEF)
+
+# hide the supply straps so that cells and macros show
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution 0.25 $::env(PICTURE)
+puts "picture: $::env(PICTURE)"
