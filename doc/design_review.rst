@@ -164,6 +164,11 @@ stands as planned.
      - ``+test=review``, ``make model``
      - not yet run
 
+The merge-table protocol models found one more case that the review had
+not raised, a compare of an entry that the previous compare had freed. Its
+rule and its directed test are given in the Merge-table protocol models
+document and the specification, Merge table.
+
 Lesser points raised and settled in the plan: overlapping windows (the
 lowest-numbered enabled window serves), the window length (at most 2^30
 dense lines, matching the index tag), an outstanding entry is never looked

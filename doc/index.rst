@@ -27,7 +27,7 @@ returns a dense line gathered from memory through an index vector.
    * - Specification
      - Units, pipeline, merge table, flush, clocks, resets, scan,
        floorplan, power and timing budgets
-   * - Protocol models
+   * - Merge-table protocol models
      - The merge-table models, what they check and the decisions they
        forced
    * - Integration notes

@@ -237,47 +237,69 @@ The merge table holds each memory line that an assembly slot still needs.
 Each of its 16 entries holds {valid, line[39:0], outstanding}. The entry
 number is the tag of the entry's data read.
 
+Every stage works from the state of the table at the start of the cycle.
+The rules below are the ones that the merge-table protocol models forced,
+and the RTL must follow each of them.
+
 Allocate
    Each cycle, every lane of the group in the merge stage is compared with
-   all valid entries and with the other lanes. A lane that matches an entry
-   takes it. Each distinct unmatched line allocates the lowest free entry.
-   When too few entries are free, the whole group stalls.
+   all valid entries, outstanding ones included, and with the other lanes.
+   A lane that matches an entry joins it. Each distinct unmatched line takes
+   the lowest free entry. A group is accepted whole or not at all. It needs
+   a free slot and as many free entries as it has distinct unmatched lines,
+   and otherwise stalls. An entry freed by this cycle's compare can be
+   allocated from the next cycle on.
 
 Lookup
    One entry is looked up a cycle, for the oldest slot that waits on an
-   entry whose read is not outstanding. An outstanding entry is never looked
-   up.
+   entry whose read is not outstanding. The lookup reads the set's tag and
+   data and carries no element mask. The scheduler may pick the entry whose
+   compare runs in the same cycle, and the two cancellations below make
+   that safe. When the oldest slot waits on several such entries, any one of
+   them may be chosen.
 
 Compare
    In the cycle after the lookup the data tag is compared. The elements
-   served are chosen then, as the oldest waiting slot's unplaced elements on
-   that entry, and are marked as no longer waiting. That element mask
-   travels with the data to the slot through any register that the
-   floorplan adds on the crossbar path. The slot does not look up its elements
-   by entry number when the data arrives, since the entry may have been freed
-   and taken by another line by then.
+   served are chosen then, as the oldest slot's waiting elements on that
+   entry in that cycle, and are marked as no longer waiting. That element
+   mask travels with the data to the slot through any register that the
+   floorplan adds on the crossbar path. The slot does not look up its
+   elements by entry number when the data arrives, since the entry may have
+   been freed and taken by another line by then.
 
 Keep or free
-   On a hit the entry is kept when another slot still waits on it or when a
-   lane matches it in the same cycle, and it is freed otherwise. Without the
-   second condition a lane could join an entry in the cycle in which it is
-   freed, and then wait forever or receive another line's data.
+   At a hit, and at a fill, the entry is kept when a slot other than the
+   served one still has a waiting element on it, or when any valid lane of
+   the group in the merge stage matches it in that cycle, and it is freed
+   otherwise. The lane match counts even when that group stalls in the same
+   cycle, so that the stall and the keep decision do not depend on each
+   other. Without the lane term a lane could join an entry in the cycle in
+   which it is freed, and then wait forever or receive another line's data.
 
 Miss
    On a tag miss the entry becomes outstanding and one data read is sent
-   with the entry number as tag. A compare of an entry that is already
-   outstanding is cancelled and places nothing. This happens when the
-   entry was looked up again in the cycle of its miss, before the
-   outstanding bit was visible to the scheduler. Without the cancellation
-   that compare would send a second read with the same tag, and its late
-   response would land on whatever line had taken the entry by then.
+   with the entry number as tag. Memory may answer in any cycle after the
+   miss, in any order.
+
+Cancel
+   A compare is cancelled when its entry is already outstanding. This
+   happens when the entry was looked up again in the cycle of its miss,
+   before the outstanding bit was visible to the scheduler. Without the
+   cancellation the compare would send a second read with the same tag,
+   whose late response would land on the line that had taken the entry by
+   then. A compare is also cancelled when its entry is no longer valid,
+   because the compare in the previous cycle freed it. Without that, the
+   compare would free the entry again, or read memory for it, after a new
+   line has taken it. A cancelled compare places nothing, sends no read and
+   frees nothing. An allocation that takes the entry in the same cycle goes
+   ahead.
 
 Fill
-   A fill writes the data macros and the tag, and takes the lookup's place
-   in the pipeline, because the SRAM has one port. Its data reaches the
-   crossbar in the next cycle from a fill register and is forwarded to the
-   oldest slot that waits on the entry. The outstanding bit is cleared, and
-   the entry is kept or freed by the same rule as a hit. Other waiting slots
+   A fill writes the data macros and the tag, and takes the lookup's place,
+   because the SRAM has one port, so a fill cycle carries no lookup. In the
+   next cycle the fill's compare forwards the data from a fill register to
+   the oldest slot that waits on the entry, clears the outstanding bit, and
+   keeps or frees the entry by the same rule as a hit. Other waiting slots
    look the line up again. If a conflicting fill has evicted it by then, the
    entry reads memory again. Forwarding to the oldest slot guarantees
    progress with a direct-mapped buffer.
@@ -286,8 +308,9 @@ The tag read, tag compare and allocate form a loop that is the block's
 hardest timing path. It stays one cycle and is not pipelined, because the
 keep-or-free result of one compare feeds the next allocate.
 
-The merge table and its lookup pipeline are also described by the protocol
-models, whose decisions are kept with the models in the protocol document.
+What the models check, their sizes and what they leave out are given in the
+Merge-table protocol models document, with the counterexample sequences
+that the testbench turns into directed tests.
 
 Flush and tag walk
 ------------------
