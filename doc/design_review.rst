@@ -164,8 +164,8 @@ stands as planned.
      - ``+test=review``, ``make model``
      - not yet run
 
-The merge-table protocol models found one more case that the review had
-not raised, a compare of an entry that the previous compare had freed. Its
+The merge-table protocol models forced one more rule that the review had
+not raised, for a compare of an entry that the previous compare had freed. Its
 rule and its directed test are given in the Merge-table protocol models
 document and the specification, Merge table.
 

@@ -133,7 +133,7 @@ Power
 -----
 
 The block's supply pins are VDD and VSS straps on M7, running north to
-south. They are planned as VDD and VSS pairs every 10 um. The chip connects
+south. They are planned as VDD and VSS pairs every 10.8 um. The chip connects
 to them where its M8 rails cross them.
 
 The block's static IR drop is analysed with feed points only at those

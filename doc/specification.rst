@@ -471,7 +471,8 @@ Floorplan
 ---------
 
 The outline below is provisional. It is derived from the planned cell count
-and becomes final when the first synthesis fixes the cell area.
+and becomes final when the first synthesis of the whole design fixes the
+cell area.
 
 Sizes
 ~~~~~
@@ -512,15 +513,22 @@ Sizes
      - 29,809
 
 Utilization is counted as cell area plus macro area over core area. A core
-of 29,809 um2 at 1 wide by 1.5 tall is 141.0 um wide and 211.4 um tall. The
-planned die outline is 142 x 213 um, with the core about 0.5 um inside it on
-each side and snapped to the row grid (0.27 um rows, 0.054 um sites).
+of 29,809 um2 at 1 wide by 1.5 tall would be 141.0 um wide and 211.4 um
+tall. The rows start 2.16 um inside the die on each side, so the die itself
+is kept at 1 by 1.5 and sized so that the core inside it has the area
+needed. For the planned cells that is a die of about 144.6 x 216.9 um.
+
+The die is derived from the synthesized netlist by scripts/die_size.tcl. It
+adds to the netlist's cell area the growth from the scan swap, the port
+buffers, the ``scan_en`` buffer tree, 5% for sizing in placement, and the
+taps and endcaps, and rounds the width to whole sites. The flow's settings
+hold the result.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Measured after first synthesis
+   * - Measured after the first full synthesis
      - Value
      - Run
    * - Standard-cell area
@@ -529,7 +537,7 @@ each side and snapped to the row grid (0.27 um rows, 0.054 um sites).
    * - Cell count
      - not yet measured
      -
-   * - Core and die outline
+   * - Die and core outline
      - not yet fixed
      -
 
@@ -540,9 +548,9 @@ Every macro has its pins on M4 along its west edge in R0, with the clock and
 address pins at the north end and ``rd_out`` at the south end. Macros keep
 that edge vertical (R0, MY, MX or R180). The macros obstruct M1 to M4, so
 M5 to M7 route over them. Pin faces that meet share a channel of at least
-12 um. Every macro has a 2 um halo on its other sides, and macros stay at
-least 10 um from the west and east edges, so that the port registers sit at
-the pins.
+12 um. Every macro has a 2 um keep-out on all sides, and macros stay at least
+10 um inside the core on the west and east, so that the port registers sit
+at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -550,13 +558,14 @@ the pins.
 
    * - Region
      - Contents
-   * - South band, y 0 to 90 um
-     - Data line buffer as two facing pairs with the crossbar in the two
-       14 um channels. Data tag macro at the band's north edge west of the
-       pairs, beside the merge table.
-   * - North band, y 161 to 213 um
-     - Index line buffer, I0 and I1 facing across a 40 um channel with the
-       index tag macro at its north end. Index line register below them.
+   * - South band
+     - Data line buffer against the south edge as two facing pairs, with the
+       crossbar in the two 12 um channels. Data tag macro on the band's
+       north edge above D0, beside the merge table.
+   * - North band
+     - Index line buffer against the north edge, I0 and I1 facing across a
+       channel that holds the index tag macro, with the index line register
+       below them
    * - West edge
      - Host request pins and request queue in the north half, host response
        pins and response register in the south half
@@ -578,96 +587,96 @@ the early offsets that the schedule wants are cheapest. Fills come from the
 middle of the east edge, north to the index buffer and south to the data
 buffer.
 
-Planned macro placement (die coordinates in um, lower-left corner):
-
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 12 18 38
+   :widths: 10 22 10 58
 
    * - Macro
      - Type
      - Orient
-     - Lower left
-     - Pin face
+     - Placement
    * - D0
      - ``fakeram_256x128``
      - MY
-     - (33.12, 2.5)
-     - East, into channel D0-D1
+     - South band, west of the first channel, pins east
    * - D1
      - ``fakeram_256x128``
      - R0
-     - (63.84, 2.5)
-     - West, into channel D0-D1
+     - East of the first channel, pins west, back to back with D2
    * - D2
      - ``fakeram_256x128``
      - MY
-     - (84.56, 2.5)
-     - East, into channel D2-D3
+     - West of the second channel, pins east
    * - D3
      - ``fakeram_256x128``
      - R0
-     - (115.28, 2.5)
-     - West, into channel D2-D3
+     - East of the second channel, pins west, 10 um from the core's east
+       side
    * - TD
      - ``fakeram7_256x34``
-     - R0
-     - (20.19, 44.5)
-     - West, toward the merge loop
+     - MX
+     - 4 um above D0, pins west toward the merge loop, clock and address
+       pins at its south end near the clock entry
    * - I0
      - ``fakeram7_64x256``
-     - MY
-     - (25.5, 163.7)
-     - East, into the index channel
-   * - I1
-     - ``fakeram7_64x256``
-     - R0
-     - (98.75, 163.7)
-     - West, into the index channel
+     - R180
+     - North band, west of the channel, pins east, clock and address pins
+       at the south end toward the index stage
    * - TI
      - ``fakeram7_64x28``
-     - R0
-     - (71.44, 204.5)
-     - West, 12.7 um from the pin face of I0
+     - MX
+     - In the channel, pins west, 12 um from the pin face of I0
+   * - I1
+     - ``fakeram7_64x256``
+     - MX
+     - East of the channel, pins west, clock and address pins at the south
+       end
 
-The data pairs take 4 x 16.72 + 2 x 14 + 4 = 98.9 um, ending 10 um from the
-east edge. D1 and D2 stand back to back, 4 um apart (two halos). TD stands
-4 um west of D0 with its top level with the data macros, and its pin face is
-20 um from the west edge. The index pairs take 2 x 33.25 + 40 = 106.5 um,
-also ending 10 um from the east edge. The index channel is 40 um wide so
-that TI (14.63 um) fits with at least 12 um between each of its long sides
-and the facing pin edge. The rows of the centre, about 70 um tall, hold the
-merge loop just north of TD.
+The data band is 4 x 16.72 + 2 x 12 + 4 = 94.9 um wide, with D1 and D2 back
+to back across two keep-outs, and ends 10 um from the core's east side. Its
+macros stand on the core's south side and are 84 um tall, so TD starts at
+about 90 um. The index channel is 2 x 12 + 14.63 = 38.6 um wide, so that TI
+has a 12 um pin channel on each side. The index band is 2 x 33.25 + 38.6 =
+105.1 um wide, centred, and its macros stand against the core's north side.
+That leaves about 82 um of rows between the data band and the index band,
+with TD in their west part, for the window compare, address generators,
+merge table and slots. The
+floorplan script finds the macros by their type and computes these
+positions from the core it is given.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 22 52
+   :widths: 14 12 14 60
 
    * - Edge
      - Pins
-     - Layers
+     - Layer
      - Span
    * - West
      - 584
-     - M4, M6
+     - M4
      - Host request (59) in the north half, host response (525) in the
        south half
    * - East
      - 572
-     - M4, M6
-     - Memory request (50) and response (522), above the south band
+     - M4
+     - Memory request (50) and response (522), above the data band
    * - South
      - 145
      - M5
-     - West part, about x 2 to 31 um: AXI4-Lite (106), clocks (3), resets
-       (2), test (2), scan (32)
+     - West of the data band: AXI4-Lite (106), clocks (3), resets (2),
+       test (2), scan (32)
    * - North
      - 0
      -
      - Index buffer stands against it
+
+Pins keep at least 0.144 um apart, three M4 tracks. The 525 host response
+pins need about 76 um at that spacing, within the south half of the west
+edge.
 
 Power
 -----
@@ -676,6 +685,31 @@ The grid uses M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps
 as the block's supply pins, with no metal above M7. The macros have their
 supply on M4 and connect through the M5 straps that cross them. Routing uses
 M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - Horizontal
+     - 0.54
+     - Rails along the rows
+   * - M5
+     - Vertical
+     - 5.4
+     - Straps, and the connection to the macros' M4 supply
+   * - M6
+     - Horizontal
+     - 5.4
+     - Straps
+   * - M7
+     - Vertical
+     - 10.8
+     - Straps, the block's supply pins
 
 .. list-table::
    :header-rows: 1
@@ -708,10 +742,10 @@ apart, which is 18.9 mV at 0.63 V. It is analysed with feed points where the
 block's M7 straps cross the chip's M8 rails, taken as one VDD and one VSS rail
 every 20 um, not along the whole length of the straps. The chip's own drop
 above M7 adds to the block's, so this 3% is the block's share of the chip
-budget. The M7 straps are planned as VDD and VSS pairs every 10 um, which
-gives about 14 pairs across the die and ten feed points on each strap. The
-pitch is kept or tightened once the IR analysis of the routed database has
-run, and the south band, which draws most of the macro power, is checked
+budget. With a VDD and VSS pair of M7 straps every 10.8 um there are about 13
+pairs across the die and ten or eleven feed points on each strap. The
+pitches are kept or tightened once the IR analysis of the routed database
+has run, and the south band, which draws most of the macro power, is checked
 first.
 
 Timing budgets
