@@ -13,9 +13,9 @@ SIGNOFF_CONFIG ?= signoff/porrima.toml
 
 FLOW_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base
-FLOW_SCRIPTS = flow/flow.mk tools/tools.mk flow/config.mk constraints/porrima_flow.sdc
+FLOW_SCRIPTS = tools/tools.mk flow/config.mk constraints/porrima_flow.sdc
 
-.PHONY: synth synth-units floorplan place early eqcheck check-floorplan check-floorplan-bad layout-picture
+.PHONY: synth synth-units floorplan place place-timing early eqcheck check-floorplan check-floorplan-bad layout-picture
 
 # Run a stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command
@@ -64,6 +64,12 @@ place: floorplan
 	    LAYOUT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST) \
 	        $(LAYOUT_BATCH) flow/export_layout.tcl > $(FLOW_LOGS)/3_3_export.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/3_3_export.log; exit 1; })
+
+# setup and hold at placement, with the worst endpoints
+place-timing: place
+	$(call staged,place-timing,$(FLOW_RESULTS)/3_3_place_gp.odb flow/report_placed.tcl,$(FLOW_WORK)/reports/asap7/porrima/base/3_3_place_timing.rpt, \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_3_place_timing > /dev/null)
+	@head -3 $(FLOW_WORK)/reports/asap7/porrima/base/3_3_place_timing.rpt
 
 # sign-off's early checks on the placed layout
 early: place

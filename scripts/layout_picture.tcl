@@ -13,9 +13,5 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeram7_256x34} {
 read_def $::env(PLACED_DEF)
 
 # hide the supply straps so that cells and macros show
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(PICTURE)
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
 puts "picture: $::env(PICTURE)"
