@@ -15,3 +15,6 @@ LAYOUT_BATCH = $(LAYPNR) -no_init -no_splash -threads 8 -exit
 
 # equivalence: RTL against a netlist, in a work folder (tools/equivalence.sh WORK NETLIST STAGES RTL files)
 EQUIVALENCE = tools/equivalence.sh
+
+# messages of a constraint that names nothing, in the log of reading the constraints
+CONSTRAINT_MISSES = not found|does nothing
