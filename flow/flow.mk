@@ -28,7 +28,7 @@ define staged
 	    echo "$(1): running"; \
 	    start=$$(date +%s); \
 	    rm -f $(FLOW_STAMPS)/$(1).done; \
-	    ( $(4) ) || { echo "$(1): FAILED"; exit 1; }; \
+	    ( set -o pipefail; $(4) ) || { echo "$(1): FAILED"; exit 1; }; \
 	    mv $(FLOW_STAMPS)/$(1).want $(FLOW_STAMPS)/$(1).done; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
@@ -54,13 +54,16 @@ floorplan: synth
 	    mkdir -p $(FLOW_RESULTS) && \
 	    cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	    cp constraints/porrima_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
-	    $(FLOW_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	    $(FLOW_MAKE) do-1_synth && \
+	    { ! grep -E '$(CONSTRAINT_MISSES)' $(FLOW_LOGS)/1_synth.log || { echo "a constraint matches nothing"; exit 1; }; } && \
+	    $(FLOW_MAKE) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	        do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 # placement: first global placement, scan stitch, pins, global placement
 place: floorplan
-	$(call staged,place,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/export_layout.tcl $(FLOW_SCRIPTS),$(PLACED_DEF), \
+	$(call staged,place,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/check_flow.tcl flow/export_layout.tcl $(FLOW_SCRIPTS),$(PLACED_DEF), \
 	    $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_3_check | grep "^check:" && \
 	    LAYOUT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST) \
 	        $(LAYOUT_BATCH) flow/export_layout.tcl > $(FLOW_LOGS)/3_3_export.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/3_3_export.log; exit 1; })

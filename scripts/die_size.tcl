@@ -103,12 +103,14 @@ for {set round 0} {$round < 3} {incr round} {
     set taps [expr {$tap_count * [area TAPCELL_ASAP7_75t_L]}]
 }
 
-# round the die to whole sites, keeping the aspect ratio exact
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+# round the die so that the core holds whole sites and whole rows and the aspect ratio stays exact
+# A width in steps of two rows (0.54 um) is a whole number of sites, and 1.5 times it a whole number of rows.
+set step [expr {2 * $row_height}]
+set die_width [expr {round($die_width / $step) * $step}]
 set die_height [expr {$aspect * $die_width}]
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
-set core_area [expr {($core_right - $margin) * (floor(($core_top - $margin) / $row_height) * $row_height)}]
+set core_area [expr {($core_right - $margin) * ($core_top - $margin)}]
 
 puts [format "cells in the netlist            %8d, %9.1f um2" $cell_count $cell_area]
 puts [format "flip-flops swapped for scan     %8d, %9.1f um2 more" $flops $scan_growth]
