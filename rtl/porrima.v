@@ -362,17 +362,41 @@ module porrima #(
     .dat_fill_data(dat_fill_data)
   );
 
-  // Back end, not yet connected
-  // Groups are taken and dropped, so no response is ever sent.
-  assign grp_ready = 1'b1;
-  assign back_idle = 1'b1;
-  assign dat_req_valid = 1'b0;
-  assign dat_req_line = 40'd0;
-  assign dat_req_entry = 4'd0;
-  assign host_resp_valid = 1'b0;
-  assign host_resp_data = 512'd0;
-  assign host_resp_tag = 10'd0;
-  assign host_resp_error = 1'b0;
+  // Back end
+  porrima_back #(
+    .LANES(LANES)
+  ) u_back (
+    .clk(clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .block(block),
+    .grp_valid(grp_valid),
+    .grp_ready(grp_ready),
+    .grp_first(grp_first),
+    .grp_last(grp_last),
+    .grp_tag(grp_tag),
+    .grp_error(grp_error),
+    .grp_elem8(grp_elem8),
+    .grp_base(grp_base),
+    .grp_lane_valid(grp_lane_valid),
+    .grp_lane_line(grp_lane_line),
+    .grp_lane_word(grp_lane_word),
+    .dat_req_valid(dat_req_valid),
+    .dat_req_ready(dat_req_ready),
+    .dat_req_line(dat_req_line),
+    .dat_req_entry(dat_req_entry),
+    .dat_fill_valid(dat_fill_valid),
+    .dat_fill_entry(dat_fill_entry),
+    .dat_fill_data(dat_fill_data),
+    .walk_active(walk_active),
+    .walk_set(walk_set),
+    .back_idle(back_idle),
+    .host_resp_valid(host_resp_valid),
+    .host_resp_ready(host_resp_ready),
+    .host_resp_data(host_resp_data),
+    .host_resp_tag(host_resp_tag),
+    .host_resp_error(host_resp_error)
+  );
 
   // Scan chains are stitched in layout
   assign scan_out = 16'd0;
