@@ -1,0 +1,74 @@
+Porrima-SGE clock offsets
+=========================
+
+The clock tree of Porrima-SGE delivers ``core_clk`` and ``cfg_clk`` to every
+flip-flop at one nominal arrival. A few sinks are clocked early or late on
+purpose, to give time to the paths named in the Porrima-SGE specification,
+Clock tree: the data tag macro's read, compare and allocate loop, the path
+from the data macros through the crossbar to the assembly slots, and the
+merge entries. This page lists every such offset. The same rows are kept in
+``signoff/offsets.csv``, which the layout checks read.
+
+Offsets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 20 20 8 8
+
+   * - Pins
+     - Group
+     - Offset (ps)
+     - Path served
+     - Reason
+     - Slack without (ps)
+     - Slack with (ps)
+   * - None yet
+     -
+     -
+     -
+     -
+     -
+     -
+
+No offset has been chosen yet. Offsets are chosen at the clock tree stage
+from the worst paths of the placed design, and each one is entered here and
+in ``signoff/offsets.csv`` in the same change. Give the setup slack of the
+path served with and without the offset at SS, and check the hold cost of the
+offset at FF before you take it.
+
+Rules
+-----
+
+An offset is the late arrival of the sink at SS, less the nominal arrival.
+The nominal arrival is the median late arrival of the flip-flops of both
+clocks that the table does not list. These rules hold on the routed
+database:
+
+* Only SRAM clock pins and flip-flops under the merge table's instance
+  (``u_merge``) carry an offset.
+* Every offset is within 120 ps of nominal. A late offset also counts
+  against the 350 ps insertion-delay limit.
+* Every listed pin arrives within 10 ps of its listed offset. Offsets are
+  listed to 5 ps at the clock tree stage, and routing moves arrivals by a few
+  ps.
+* Every sink that the table does not list arrives within 80 ps of nominal,
+  the skew limit for flip-flops outside the schedule.
+
+Table file
+----------
+
+``signoff/offsets.csv`` has one row for each pin pattern, under the header
+``pin_pattern,offset_ps,path,reason``. A pattern is a glob on the full pin
+name as the timer reports it (``u_data_tag/clk``), so a bracket in a name is
+written ``\[``. Lines that begin with ``#`` are comments. Each pin may match
+one row only.
+
+Checking
+--------
+
+``make project-checks CHECK_DEF=...`` runs the offset check with the other
+layout checks, with routed parasitics from the SPEF beside the DEF where
+there is one. ``make check-offsets`` runs it alone. It reports the nominal
+arrival, the number of rows and pins, the largest offset measured and the
+largest gap of an unlisted sink, and fails on any mismatch.
