@@ -36,14 +36,14 @@ endef
 
 # synthesis
 synth:
-	$(call staged,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SCRIPTS),$(SYNTH_NETLIST), \
+	$(call staged,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/porrima_flow.sdc,$(SYNTH_NETLIST), \
 	    mkdir -p $(SYNTH_DIR) && \
 	    $(SYNTHESIS) $(SYNTH_NETLIST) $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages -- $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; })
 
 # cell counts by unit, with every module kept apart
 synth-units:
-	$(call staged,synth-units,$(RTL_FILES) tools/synth.tcl $(FLOW_SCRIPTS),$(SYNTH_DIR)/units/synth_units.txt, \
+	$(call staged,synth-units,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/porrima_flow.sdc,$(SYNTH_DIR)/units/synth_units.txt, \
 	    mkdir -p $(SYNTH_DIR)/units && \
 	    $(SYNTHESIS) $(SYNTH_DIR)/units/unused.v $(SYNTH_DIR)/units $(SYNTH_DIR)/units/stages units -- $(RTL_FILES) \
 	    > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; })

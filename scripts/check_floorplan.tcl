@@ -27,7 +27,7 @@ set pin_channel 12.0
 set halo 2.0
 set north_band 60.0
 set chain_count 16
-set chain_spread 1.2
+set chain_excess 1.10
 set top_layer M7
 
 # read the settings
@@ -339,6 +339,7 @@ report chains [expr {[dict size $heads] >= 2}] "[dict size $heads] reset synchro
 
 set on_chain {}
 set lengths {}
+set tree_lengths {}
 for {set number 0} {$number < $chain_count} {incr number} {
     set scan_in [$block findBTerm "scan_in\[$number\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -377,6 +378,7 @@ for {set number 0} {$number < $chain_count} {incr number} {
     if {[llength $chain]} {
         set roots [lsort -unique [lmap flop $chain { clock_root $flop }]]
         report chains [expr {[llength $roots] == 1}] "chain $number stays on one clock tree ($roots)"
+        dict lappend tree_lengths [lindex $roots 0] [llength $chain]
         set last [lindex $chain end]
         report chains [expr {![dict exists $heads [$last getName]]}] "chain $number ends on [$last getName], no synchronizer's first stage"
     }
@@ -388,12 +390,19 @@ foreach inst [$block getInsts] {
     }
 }
 report chains [expr {$flops == [dict size $on_chain] && $flops > 0}] "$flops scan flip-flops, [dict size $on_chain] of them on chains"
-if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
-    set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
-    report chains [expr {$spread <= $chain_spread}] [format "chain lengths %d to %d, longest over shortest %.3f, at most %.2f" \
-        [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $spread $chain_spread]
+# Chains stay on one clock tree, so the trees' sizes set how even they can be.
+# The longest chain sets the shift time and may be at most 10% over the mean, and the chains of one tree differ by one flip-flop at most.
+if {[llength $lengths] == $chain_count && [tcl::mathfunc::min {*}$lengths] > 0} {
+    set mean [expr {double([tcl::mathop::+ {*}$lengths]) / $chain_count}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    report chains [expr {$longest <= $chain_excess * $mean}] [format "chain lengths %d to %d, longest %.3f times the mean of %.1f, at most %.2f" \
+        [tcl::mathfunc::min {*}$lengths] $longest [expr {$longest / $mean}] $mean $chain_excess]
+    dict for {root sizes} $tree_lengths {
+        set spread [expr {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]}]
+        report chains [expr {$spread <= 1}] "chains behind $root: [llength $sizes] of [lsort -unique $sizes] flip-flops"
+    }
 } else {
-    report chains 0 "no chain lengths to compare"
+    report chains 0 "no full set of chain lengths to compare"
 }
 
 if {$failures} {
