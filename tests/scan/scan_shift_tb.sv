@@ -69,6 +69,7 @@ module scan_shift_tb;
   int checked [CHAINS];
   int errors [CHAINS];
   int longest;
+  int flops;
   int cycles;
   logic expected;
 
@@ -106,13 +107,17 @@ module scan_shift_tb;
     end
 
     // report each chain
+    flops = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      flops += CHAIN_LENGTH[chain];
       $display("scan shift: chain %0d, %0d flip-flops, %s, %0d bits checked, %0d wrong", chain, CHAIN_LENGTH[chain],
                CHAIN_INVERTS[chain] ? "inverting" : "not inverting", checked[chain], errors[chain]);
       if (errors[chain] != 0 || checked[chain] < CHECKED_BITS) begin
         $fatal(1, "SCAN SHIFT FAIL: chain %0d", chain);
       end
     end
+    $display("FIGURE scan_chains_shifted %0d", CHAINS);
+    $display("FIGURE scan_flops_shifted %0d", flops);
     $display("SCAN SHIFT PASS: %0d chains shifted and checked", CHAINS);
     $finish;
   end
