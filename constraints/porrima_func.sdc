@@ -21,6 +21,8 @@ set_clock_uncertainty -hold 10 -from [get_clocks cfg_clk] -to [get_clocks core_c
 set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
+# The chip holds the tester clock low outside test, so scan_clk never meets core_clk or cfg_clk at the clock muxes.
+set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -72,10 +74,9 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
-# The tester leaves scan_clk, scan_in and scan_out idle in this mode.
+# The tester leaves scan_in and scan_out idle in this mode.
 # Half a core period on each side keeps their paths timed and short.
-set scan_ports_in [get_ports {scan_clk scan_in[*]}]
-set_input_delay {*}$core_outside -max 625 $scan_ports_in
-set_input_delay {*}$core_outside -min 0 $scan_ports_in
+set_input_delay {*}$core_outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
