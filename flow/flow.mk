@@ -70,8 +70,8 @@ place: floorplan
 
 # setup and hold at placement, with the worst endpoints
 place-timing: place
-	$(call staged,place-timing,$(FLOW_RESULTS)/3_3_place_gp.odb flow/report_placed.tcl,$(FLOW_WORK)/reports/asap7/porrima/base/3_3_place_timing.rpt, \
-	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_3_place_timing > /dev/null)
+	$(call staged,place-timing,$(FLOW_RESULTS)/3_3_place_gp.odb flow/report_placed.tcl constraints/porrima_func.sdc,$(FLOW_WORK)/reports/asap7/porrima/base/3_3_place_timing.rpt, \
+	    FUNC_SDC=$(CURDIR)/constraints/porrima_func.sdc $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_3_place_timing > /dev/null)
 	@head -3 $(FLOW_WORK)/reports/asap7/porrima/base/3_3_place_timing.rpt
 
 # sign-off's early checks on the placed layout

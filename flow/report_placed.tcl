@@ -1,7 +1,9 @@
 # Porrima placed timing
 
+# time the functional mode as sign-off does, from a copy of its constraints beside the database
+file copy -force $::env(FUNC_SDC) $::env(RESULTS_DIR)/3_3_func.sdc
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+load_design 3_3_place_gp.odb 3_3_func.sdc
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_3_place_timing.rpt
 set out [open $report w]
