@@ -79,8 +79,8 @@ The stages in one cycle are:
    cycle and with the lower lanes. When a slot and enough free entries are available, the group is
    accepted, and each new line takes the lowest free entry.
 #. A fill from memory writes the tag and data of its set and loads the fill register. Otherwise the
-   scheduler loads the lookup register with one entry of the oldest slot that waits on an entry
-   whose read is not outstanding, together with that set's tag and data.
+   scheduler loads the lookup register with one candidate entry (rule 5 below), together with that
+   set's tag and data.
 #. The head slot retires into the response register when all its elements are placed and the
    register is empty or being taken.
 
@@ -122,8 +122,8 @@ These runs used 4 threads.
 ================  ===========  ===========  ========  ===========
 model             states       rules fired  time      result
 ================  ===========  ===========  ========  ===========
-merge_messages    2,042,710    7,125,239    56 s      no error
-merge_pipeline    1,605,730    9,134,339    88 s      no error
+merge_messages    2,042,710    7,125,239    52 s      no error
+merge_pipeline    1,605,940    9,447,825    100 s     no error
 ================  ===========  ===========  ========  ===========
 
 Every fault variant gives a counterexample in under a second.
@@ -159,9 +159,11 @@ The models forced these rules on the specification. The RTL must follow each of 
    previous cycle freed it. An allocation that takes the entry in the same cycle goes ahead.
 #. The served elements are chosen at the compare, as the oldest slot's waiting elements on the
    entry in that cycle, and travel with the data as a mask. A lookup carries no element mask.
-#. The scheduler works from the state at the start of the cycle. It may pick the entry whose
-   compare is running in that cycle, and rules 2 and 3 make that safe. Any choice among the oldest
-   slot's candidate entries is correct, because the model chooses freely among them.
+#. The scheduler works from the state at the start of the cycle. It looks up an entry of the
+   oldest slot that waits on an entry whose read is not outstanding, or an entry of the oldest slot
+   that waits on such an entry other than the one in the compare stage. It may pick the entry
+   whose compare is running in that cycle, and rules 2 and 3 make that safe. Any choice among the
+   chosen slot's candidate entries is correct, because the model chooses freely among them.
 #. The merge stage sees only entries that were valid or free at the start of the cycle. An entry
    freed by this cycle's compare is allocated from the next cycle on. A lane matches outstanding
    entries as well as held ones.
@@ -174,6 +176,41 @@ The models forced these rules on the specification. The RTL must follow each of 
 In the message model a lookup can also be delayed until its entry is freed and given another line,
 so a lookup result for an entry that holds another line is cancelled there too. In the pipeline
 the compare always follows its lookup by one cycle, so rule 3 covers that case.
+
+Rules in the RTL
+----------------
+
+Each rule is carried by one signal of the back end, so none of the counterexamples below can occur
+in the RTL.
+
+====  =====================================================  ===================================
+rule  RTL signal                                             module
+====  =====================================================  ===================================
+1     ``keep = serve_others | |(cmp_onehot & lane_match)``,  ``porrima_merge``, ``porrima_slots``
+      where ``lane_match`` ORs the lane-to-entry matches of
+      the live lanes, stalled or not
+2, 3  ``cmp_open``: the entry must be valid, and outstanding ``porrima_merge``
+      for a fill or not outstanding for a lookup
+4     ``mine`` and ``served``, formed from the registered     ``porrima_slots``
+      compare entry and the waiting bits in the compare
+      cycle
+5     ``use_other``, ``offered`` and ``pick``, from         ``porrima_lookup``
+      registered state only
+6     ``match`` uses ``valid_q``, and ``allocate`` takes      ``porrima_merge``
+      entries that are free in ``valid_q``
+7     ``accept`` requires ``slot_available`` for a first     ``porrima_merge``
+      group and ``lane_served`` for every lane
+8     ``lookup_valid`` is low while ``fill_valid`` is high,   ``porrima_lookup``, ``porrima_merge``
+      and ``served_entry`` clears ``outstanding_q``
+9     ``read_pending_q`` holds each miss until the memory     ``porrima_merge``
+      port takes it
+====  =====================================================  ===================================
+
+Note that the valid check of rule 3 cannot be seen at the ports of the RTL as built. The second
+compare of a freed entry reads the same tag as the first one, because no fill can come between
+them, so it always hits and serves nobody. The entry is then freed again, and ``valid_q`` gives an
+allocation in the same cycle priority over that free. The check stays in, so that the RTL follows
+the rule, and a mutant on it may survive the testbench.
 
 Counterexamples as directed tests
 ---------------------------------

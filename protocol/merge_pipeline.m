@@ -126,6 +126,21 @@ begin
   return SLOTS;
 end;
 
+-- the same, passing over the entry whose compare runs in this cycle
+function other_lookup_slot(): count_t;
+begin
+  for i: 0..SLOTS-1 do
+    if i < count then
+      for e: entry_t do
+        if !entry[e].outstanding & slot_waits(slot_at(i), e) & !(look_valid & look_entry = e) then
+          return i;
+        end;
+      end;
+    end;
+  end;
+  return SLOTS;
+end;
+
 function lane_matches(e: entry_t): boolean;
 begin
   if !grp_valid | !entry[e].valid then
@@ -242,7 +257,9 @@ end;
 
 -- One core cycle. The next group has lines (arrive / LINES, arrive % LINES), or none when arrive
 -- is NO_GROUP. Memory answers entry fill, or nothing when fill is ENTRIES. The scheduler
--- takes pick among its candidates, and the host takes the response when drain is set.
+-- takes pick among the oldest waiting slot's entries, or among those of the oldest slot that
+-- waits on an entry other than the one in the compare stage. The host takes the response
+-- when drain is set.
 ruleset arrive: group_t; fill: entry_sel_t; pick: entry_t; drain: boolean do
 rule "cycle"
   (drain -> resp_valid)
@@ -250,7 +267,10 @@ rule "cycle"
   & (fill != ENTRIES -> pick = 0)
   & (arrive = NO_GROUP | !grp_valid | group_accepted())
   & (fill = ENTRIES & lookup_slot() < SLOTS
-       -> (!entry[pick].outstanding & slot_waits(slot_at(lookup_slot()), pick)))
+       -> (!entry[pick].outstanding
+           & (slot_waits(slot_at(lookup_slot()), pick)
+              | (other_lookup_slot() < SLOTS & slot_waits(slot_at(other_lookup_slot()), pick)
+                 & !(look_valid & look_entry = pick)))))
   & (fill = ENTRIES & lookup_slot() = SLOTS -> pick = 0)
 ==>
 var

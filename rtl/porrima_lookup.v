@@ -51,21 +51,33 @@ module porrima_lookup (
   endfunction
 
   // Candidate entries of each slot
+  // Pass over the entry in the compare stage when any slot waits on another
+  // one. That entry's elements are still marked waiting in this cycle, so
+  // picking it again would mostly give a cancelled compare.
+  wire [15:0] cmp_onehot = cmp_valid ? (16'd1 << cmp_entry) : 16'd0;
   wire [95:0] candidates;
+  wire [95:0] others;
   wire [5:0] has_candidate;
+  wire [5:0] has_other;
 
   genvar s;
   generate
     for (s = 0; s < 6; s = s + 1) begin : slot
       assign candidates[16*s +: 16] = slot_wait[16*s +: 16] & ~entry_outstanding;
+      assign others[16*s +: 16] = candidates[16*s +: 16] & ~cmp_onehot;
       assign has_candidate[s] = |candidates[16*s +: 16];
+      assign has_other[s] = |others[16*s +: 16];
     end
   endgenerate
 
-  // Oldest slot with a candidate, counting from the head
+  wire use_other = |has_other;
+  wire [95:0] offered = use_other ? others : candidates;
+  wire [5:0] has_offer = use_other ? has_other : has_candidate;
+
+  // Oldest slot with an offered entry, counting from the head
   wire [5:0] from_head = 6'b111111 << slot_head;
-  wire [5:0] younger_or_head = has_candidate & from_head;
-  wire [5:0] oldest = |younger_or_head ? lowest6(younger_or_head) : lowest6(has_candidate);
+  wire [5:0] younger_or_head = has_offer & from_head;
+  wire [5:0] oldest = |younger_or_head ? lowest6(younger_or_head) : lowest6(has_offer);
 
   reg [15:0] chosen;
   integer k;
@@ -74,17 +86,12 @@ module porrima_lookup (
     chosen = 16'd0;
     for (k = 0; k < 6; k = k + 1) begin
       if (oldest[k]) begin
-        chosen = chosen | candidates[16*k +: 16];
+        chosen = chosen | offered[16*k +: 16];
       end
     end
   end
 
-  // Prefer an entry other than the one in the compare stage
-  // That entry's elements are still marked waiting in this cycle, so picking it
-  // again would mostly give a cancelled compare.
-  wire [15:0] cmp_onehot = cmp_valid ? (16'd1 << cmp_entry) : 16'd0;
-  wire [15:0] elsewhere = chosen & ~cmp_onehot;
-  wire [15:0] pick = lowest16(|elsewhere ? elsewhere : chosen);
+  wire [15:0] pick = lowest16(chosen);
 
   reg [3:0] pick_number;
   integer i;
