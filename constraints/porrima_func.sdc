@@ -67,10 +67,13 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # resets
 # core_rst_n and cfg_rst_n are asynchronous to both clocks and enter two-flop synchronizers in their own domains.
-# Bound their wire to the first stage by one period of that domain and skip hold, which the synchronizer makes moot.
+# Bound the wire from core_rst_n to its first stage by one core_clk period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+# Skip hold from core_rst_n, which its synchronizer makes moot.
 set_false_path -hold -from [get_ports core_rst_n]
+# Bound the wire from cfg_rst_n to its first stage by one cfg_clk period.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# Skip hold from cfg_rst_n, which its synchronizer makes moot.
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
