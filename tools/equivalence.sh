@@ -45,7 +45,15 @@ for ((i = 1; i < ${#libs[@]}; i += 2)); do
     lib_list+="'in/lib/$name', "
 done
 
-# job: registers paired by name, the shift enable held off, every clock listed
+# Let an x of the RTL take any value where the reference's findings name one, as gatesyn's guide asks.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+    golden_x=dont_care
+    echo "equivalence: the RTL leaves values open ($(grep -cE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found") findings), golden_x: dont_care"
+fi
+
+# job: from a reset of both domains, the shift enable held off, every clock listed
+# The two-flop synchronizers need three edges before the domains clear, so the reset is held for four.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -53,8 +61,10 @@ input_paths:
 verilog_design1_top: porrima
 verilog_design2_top: porrima
 liberty_files: [${lib_list%, }]
-registers: paired
-golden_x: free
+mode: replace
+reset: {core_rst_n: 0, cfg_rst_n: 0}
+reset_cycles: 4
+golden_x: $golden_x
 coarse_cells: true
 clock: [core_clk, cfg_clk, scan_clk]
 control_rule: off
