@@ -46,7 +46,7 @@ clocks that the table does not list. These rules hold on the routed
 database:
 
 * Only SRAM clock pins and flip-flops under the merge table's instance
-  (``u_merge``) carry an offset.
+  (``u_back.u_merge``) carry an offset.
 * Every offset is within 120 ps of nominal. A late offset also counts
   against the 350 ps insertion-delay limit.
 * Every listed pin arrives within 10 ps of its listed offset. Offsets are

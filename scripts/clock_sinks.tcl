@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set clock_names [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : {core_clk cfg_clk}}]
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : {constraints/porrima_func.sdc}}]
 set offset_file [expr {[info exists ::env(OFFSET_TABLE)] ? $::env(OFFSET_TABLE) : {signoff/offsets.csv}}]
-set merge_instance [expr {[info exists ::env(MERGE_INSTANCE)] ? $::env(MERGE_INSTANCE) : {u_merge}}]
+set merge_instance [expr {[info exists ::env(MERGE_INSTANCE)] ? $::env(MERGE_INSTANCE) : {u_back.u_merge}}]
 set skew_limit 80.0
 
 # constraints, with the tree taken as built
