@@ -2,9 +2,6 @@
 # Die size from the synthesized netlist
 #
 #   tclsh scripts/die_size.tcl NETLIST
-#
-# Sizes the core so that cells and macros take 56% of it once the flow has added what it adds
-# up to global placement, and makes the die 1 wide by 1.5 tall around it.
 
 set utilization 0.56
 set aspect 1.5
