@@ -1,0 +1,37 @@
+# Porrima-SGE build
+
+SHELL := /bin/bash
+CORES ?= 8
+SIGNOFF_CONFIG := signoff/porrima.toml
+
+.PHONY: all ci model bench function early-check signoff help
+
+all: ci
+
+help:
+	@echo "make ci        checks that run on every landing"
+	@echo "make bench     testbench runs on the RTL"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off"
+
+# tool commands and flow stages
+include tools/tools.mk
+include tools/sim.mk
+include tools/scan.mk
+include flow/flow.mk
+include scripts/targets.mk
+
+# protocol models
+model:
+	$(MAKE) -C protocol all
+
+# testbench on the RTL
+bench:
+	tb/run_bench.sh
+
+# function checks of the sign-off
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+# landing checks
+ci: function place eqcheck early check-floorplan check-floorplan-bad reset-sim reset-sim-bad
