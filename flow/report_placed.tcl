@@ -16,25 +16,47 @@ puts $out [format "setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps" \
     [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_slack]]
 
 # worst endpoints: start, end, slack and logic depth
-puts $out "\nslack_ps  depth  start  end"
-foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-    set path [$path_end path]
-    set start_pin [$path_end startpoint]
-    set end_pin [$path_end endpoint]
+proc path_depth {path_end} {
     set ends {}
-    foreach pin [list $start_pin $end_pin] {
+    foreach pin [list [$path_end startpoint] [$path_end endpoint]] {
         if {![$pin is_top_level_port]} {
             dict set ends [get_full_name [$pin instance]] 1
         }
     }
     set cells {}
-    foreach pin [$path pins] {
+    foreach pin [[$path_end path] pins] {
         if {![$pin is_top_level_port] && ![dict exists $ends [get_full_name [$pin instance]]]} {
             dict set cells [get_full_name [$pin instance]] 1
         }
     }
-    puts $out [format "%8.1f  %5d  %s  %s" [sta::time_sta_ui [$path_end slack]] [dict size $cells] \
-        [get_full_name $start_pin] [get_full_name $end_pin]]
+    dict size $cells
+}
+
+set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+puts $out "\nslack_ps  depth  start  end"
+foreach path_end [lrange $path_ends 0 39] {
+    puts $out [format "%8.1f  %5d  %s  %s" [sta::time_sta_ui [$path_end slack]] [path_depth $path_end] \
+        [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+}
+
+# the same endpoints grouped by register names without their indices
+set groups {}
+foreach path_end $path_ends {
+    set key {}
+    foreach pin [list [$path_end startpoint] [$path_end endpoint]] {
+        lappend key [regsub -all {\[[0-9]+\]} [get_full_name $pin] {[]}]
+    }
+    if {![dict exists $groups $key]} {
+        dict set groups $key [list [sta::time_sta_ui [$path_end slack]] 0 [path_depth $path_end]]
+    }
+    lassign [dict get $groups $key] worst count depth
+    dict set groups $key [list $worst [incr count] $depth]
+}
+puts $out "\nworst of the first [llength $path_ends] endpoints by group\nslack_ps  endpoints  depth  start  end"
+foreach {key value} $groups {
+    lassign $key start end
+    lassign $value worst count depth
+    puts $out [format "%8.1f  %9d  %5d  %s  %s" $worst $count $depth $start $end]
 }
 
 # the worst path in full
