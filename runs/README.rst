@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full design, from the RTL and
+scripts committed at the time. Timing is at the slow corner (SS, 0.63 V, 100 C) with the
+functional-mode constraints, 5% derates and 30 ps of setup uncertainty on
+core_clk, with ideal clocks and wires estimated from placement. A run that
+decided something has a record of its own, listed below the table.
+
+You can repeat a row with ``make place place-timing`` from a clean checkout.
+The placed timing report is written to
+``build/flow/reports/asap7/porrima/base/3_3_place_timing.rpt``.
+
+Table
+-----
+
+=====  ================  ========  ========  ========  ========  =====  ========================
+Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+=====  ================  ========  ========  ========  ========  =====  ========================
+1      global placement  +57.6     0         -0.4 ps   0.099     n/a    8,620 cells, 9,193 macros
+2      global placement  -32.6     -1,196    -1.3 ps   0.099     n/a    8,638 cells, 9,193 macros
+=====  ================  ========  ========  ========  ========  =====  ========================
+
+Hold is read with ideal clocks and means little before the clock tree. DRC is
+counted from detailed routing on, which this stage does not reach.
+
+Records
+-------
+
+- ``synthesis.rst``: first synthesis of the full RTL, cell counts by unit and
+  the die that they set.
+- ``placement_1.rst``: first placement of the full design, its worst paths and
+  the constraint fix that it led to (run 1).
+- ``placement_2.rst``: placement after the lookup change in the merge table,
+  whose worst paths run from the data SRAMs through the crossbar (run 2).
