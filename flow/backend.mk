@@ -1,0 +1,52 @@
+# Porrima layout targets after placement
+
+LAYOUT_WORK := build/layout
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/porrima/base
+LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/porrima/base
+LAYOUT_STAMPS := $(LAYOUT_WORK)/stamps
+HANDOFF := build/handoff
+FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+FINAL_GDS := $(LAYOUT_RESULTS)/6_final.gds
+
+LAYOUT_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) FLOW_VARIANT=base
+LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
+
+.PHONY: cts route final eco handoff
+
+# Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
+# $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
+define layout_stage
+	@mkdir -p $(LAYOUT_STAMPS) $(LAYOUT_LOGS)
+	@sha256sum $(2) | sha256sum | cut -c1-64 > $(LAYOUT_STAMPS)/$(1).want
+	@if [ -f $(3) ] && cmp -s $(LAYOUT_STAMPS)/$(1).want $(LAYOUT_STAMPS)/$(1).done; then \
+	    echo "$(1): inputs unchanged, $(3) kept"; \
+	else \
+	    echo "$(1): running, log in $(LAYOUT_LOGS)/$(1).log"; \
+	    start=$$(date +%s); \
+	    rm -f $(LAYOUT_STAMPS)/$(1).done; \
+	    ( $(4) ) > $(LAYOUT_LOGS)/$(1).log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
+	    mv $(LAYOUT_STAMPS)/$(1).want $(LAYOUT_STAMPS)/$(1).done; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# detailed placement and clock tree, from a copy of the placed design
+cts: place
+	$(call layout_stage,cts,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+	    flow/cts.tcl flow/post_cts.tcl flow/offsets.tcl signoff/offsets.csv $(LAYOUT_SCRIPTS),$(LAYOUT_RESULTS)/4_cts.odb, \
+	    mkdir -p $(LAYOUT_RESULTS) && \
+	    cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/1_synth.sdc \
+	        $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_3_place_gp.odb $(LAYOUT_RESULTS)/ && \
+	    $(LAYOUT_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+
+# global and detailed routing, fill cells
+route: cts
+	$(call layout_stage,route,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc flow/global_route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_RESULTS)/5_route.odb, \
+	    $(LAYOUT_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# final database, DEF, parasitics and GDS
+final: route
+	$(call layout_stage,final,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_SCRIPTS),$(FINAL_GDS), \
+	    $(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	    $(LAYOUT_MAKE) do-gds)

@@ -1,0 +1,121 @@
+# Porrima clock tree, after the tree builder
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_buffer {inst} {
+    string match BUF* [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+# Find the leaf nets of the free core_clk tree
+# A leaf net drives flip-flop clock pins, and only buffers stand between it and the clock mux that the macros hung on.
+set root_name [lindex $::sram_clock_pins 0 1]
+set leaf_nets {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+        continue
+    }
+    set sinks 0
+    foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getName] eq "CLK" && [string match *DF* [[[$pin getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {!$sinks} {
+        continue
+    }
+    set up $driver
+    while {$up ne "" && [is_buffer $up]} {
+        set input [[$up findITerm A] getNet]
+        if {[$input getName] eq $root_name} {
+            lappend leaf_nets [list $net $driver]
+            break
+        }
+        set up [net_driver $input]
+    }
+}
+puts "post_cts: [llength $leaf_nets] leaf nets on the free core_clk tree"
+
+# Hang each SRAM clock pin on the nearest leaf net
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name net_name
+    set pin [[$block findInst $inst_name] findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_nets {
+        lassign $leaf net driver
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "post_cts: %s clk on %s, %.1f um from its driver" $inst_name [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# Time with the tree as built
+# Port delays follow the built tree, so the constraints are read again now.
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(LAYOUT_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+read_built_constraints
+
+# Balance cfg_clk against core_clk
+# The two are timed as one clock, so the earlier tree gets delay buffers at its root until the means agree within 10 ps.
+proc clock_root_net {port} {
+    set mux [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+    set mux [[lindex $mux 0] getInst]
+    [$mux findITerm Y] getNet
+}
+foreach step {1 2 3 4 5 6} {
+    set core_mean [mean_clock_arrival core_clk slow]
+    set cfg_mean [mean_clock_arrival cfg_clk slow]
+    puts [format "post_cts: mean arrival at SS, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
+    set gap [expr {$core_mean - $cfg_mean}]
+    if {abs($gap) <= 10.0} {
+        break
+    }
+    set early [expr {$gap > 0 ? "cfg_clk" : "core_clk"}]
+    set cell [expr {abs($gap) > 40.0 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set root [clock_root_net $early]
+    set mux [net_driver $root]
+    insert_buffer -net [$root getName] -buffer_cell $cell -location [lmap c [$mux getLocation] {expr {$c / double($dbu)}}] \
+        -buffer_name ${early}_balance -net_name ${early}_balance
+    estimate_parasitics -placement
+}
+read_built_constraints
+
+# Apply the scheduled offsets
+source $::env(DESIGN_DIR)/offsets.tcl
+
+# Repair with the tree
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Report the tree and the timing
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
