@@ -1,5 +1,7 @@
 # Porrima layout flow targets
 
+export FLOW_HOME ?= /opt/orfs/flow
+
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/porrima/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/porrima/base
