@@ -57,12 +57,14 @@ module porrima_back #(
   wire [15:0] alloc_entries;
   wire lookup_valid;
   wire [3:0] lookup_entry;
+  wire [15:0] lookup_pick;
   wire [39:0] lookup_line;
   wire [39:0] fill_line;
   wire [15:0] entry_outstanding;
   wire cmp_valid;
   wire cmp_fill;
   wire [3:0] cmp_entry;
+  wire [15:0] cmp_onehot;
   wire cmp_hit;
   wire [511:0] cmp_data;
   wire serve_others;
@@ -104,14 +106,14 @@ module porrima_back #(
     .alloc_lane_entry(alloc_lane_entry),
     .alloc_lane_word(alloc_lane_word),
     .alloc_entries(alloc_entries),
-    .lookup_entry(lookup_entry),
+    .lookup_pick(lookup_pick),
     .lookup_line(lookup_line),
     .fill_entry(dat_fill_entry),
     .fill_line(fill_line),
     .entry_outstanding(entry_outstanding),
     .cmp_valid(cmp_valid),
     .cmp_fill(cmp_fill),
-    .cmp_entry(cmp_entry),
+    .cmp_onehot(cmp_onehot),
     .cmp_hit(cmp_hit),
     .serve_others(serve_others),
     .serve_place(serve_place),
@@ -129,8 +131,9 @@ module porrima_back #(
     .entry_outstanding(entry_outstanding),
     .fill_valid(dat_fill_valid),
     .cmp_valid(cmp_valid),
-    .cmp_entry(cmp_entry),
+    .cmp_onehot(cmp_onehot),
     .lookup_valid(lookup_valid),
+    .lookup_pick(lookup_pick),
     .lookup_entry(lookup_entry)
   );
 
@@ -141,6 +144,7 @@ module porrima_back #(
     .scan_en(scan_en),
     .lookup_valid(lookup_valid),
     .lookup_entry(lookup_entry),
+    .lookup_pick(lookup_pick),
     .lookup_line(lookup_line),
     .fill_valid(dat_fill_valid),
     .fill_entry(dat_fill_entry),
@@ -151,6 +155,7 @@ module porrima_back #(
     .cmp_valid(cmp_valid),
     .cmp_fill(cmp_fill),
     .cmp_entry(cmp_entry),
+    .cmp_onehot(cmp_onehot),
     .cmp_hit(cmp_hit),
     .cmp_data(cmp_data)
   );
@@ -186,6 +191,7 @@ module porrima_back #(
     .slot_head(slot_head),
     .cmp_valid(cmp_valid),
     .cmp_entry(cmp_entry),
+    .cmp_onehot(cmp_onehot),
     .serve_place(serve_place),
     .serve_others(serve_others),
     .xbar_select(xbar_select),

@@ -8,6 +8,7 @@ module porrima_databuf (
   // lookup, issued by the scheduler
   input lookup_valid,
   input [3:0] lookup_entry,
+  input [15:0] lookup_pick,
   input [39:0] lookup_line,
 
   // fill from the memory port
@@ -24,6 +25,7 @@ module porrima_databuf (
   output cmp_valid,
   output cmp_fill,
   output [3:0] cmp_entry,
+  output [15:0] cmp_onehot,
   output cmp_hit,
   output [511:0] cmp_data
 );
@@ -71,17 +73,21 @@ module porrima_databuf (
   reg valid_q;
   reg fill_q;
   reg [3:0] entry_q;
+  reg [15:0] onehot_q;
   reg [31:0] tag_q;
+  wire [15:0] fill_onehot = 16'd1 << fill_entry;
 
   always @(posedge clk) begin
     if (reset) begin
       valid_q <= 1'b0;
       fill_q <= 1'b0;
       entry_q <= 4'd0;
+      onehot_q <= 16'd0;
     end else begin
       valid_q <= data_enable;
       fill_q <= fill_valid;
       entry_q <= fill_valid ? fill_entry : lookup_entry;
+      onehot_q <= fill_valid ? fill_onehot : lookup_pick;
     end
   end
 
@@ -108,6 +114,7 @@ module porrima_databuf (
   assign cmp_valid = valid_q;
   assign cmp_fill = fill_q;
   assign cmp_entry = entry_q;
+  assign cmp_onehot = onehot_q;
   assign cmp_hit = fill_q | (tag_read[32] & (tag_read[31:0] == tag_q));
   assign cmp_data = fill_q ? fill_data_q : line_read;
 

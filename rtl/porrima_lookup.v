@@ -11,9 +11,10 @@ module porrima_lookup (
 
   // entry in the compare stage
   input cmp_valid,
-  input [3:0] cmp_entry,
+  input [15:0] cmp_onehot,
 
   output lookup_valid,
+  output [15:0] lookup_pick,
   output [3:0] lookup_entry
 );
 
@@ -53,25 +54,30 @@ module porrima_lookup (
   // Candidate entries of each slot
   // Pass over the entry in the compare stage when any slot waits on another
   // one. That entry's elements are still marked waiting in this cycle, so
-  // picking it again would mostly give a cancelled compare.
-  wire [15:0] cmp_onehot = cmp_valid ? (16'd1 << cmp_entry) : 16'd0;
-  wire [95:0] candidates;
-  wire [95:0] others;
+  // picking it again would mostly give a cancelled compare. Each slot's own
+  // pick is formed in parallel with the choice of slot, to keep the path to
+  // the macro address short.
+  wire [15:0] in_compare = cmp_valid ? cmp_onehot : 16'd0;
+  wire [95:0] pick_any;
+  wire [95:0] pick_other;
   wire [5:0] has_candidate;
   wire [5:0] has_other;
 
   genvar s;
   generate
     for (s = 0; s < 6; s = s + 1) begin : slot
-      assign candidates[16*s +: 16] = slot_wait[16*s +: 16] & ~entry_outstanding;
-      assign others[16*s +: 16] = candidates[16*s +: 16] & ~cmp_onehot;
-      assign has_candidate[s] = |candidates[16*s +: 16];
-      assign has_other[s] = |others[16*s +: 16];
+      wire [15:0] candidates = slot_wait[16*s +: 16] & ~entry_outstanding;
+      wire [15:0] others = candidates & ~in_compare;
+
+      assign has_candidate[s] = |candidates;
+      assign has_other[s] = |others;
+      assign pick_any[16*s +: 16] = lowest16(candidates);
+      assign pick_other[16*s +: 16] = lowest16(others);
     end
   endgenerate
 
   wire use_other = |has_other;
-  wire [95:0] offered = use_other ? others : candidates;
+  wire [95:0] offered = use_other ? pick_other : pick_any;
   wire [5:0] has_offer = use_other ? has_other : has_candidate;
 
   // Oldest slot with an offered entry, counting from the head
@@ -79,19 +85,17 @@ module porrima_lookup (
   wire [5:0] younger_or_head = has_offer & from_head;
   wire [5:0] oldest = |younger_or_head ? lowest6(younger_or_head) : lowest6(has_offer);
 
-  reg [15:0] chosen;
+  reg [15:0] pick;
   integer k;
 
   always @(*) begin
-    chosen = 16'd0;
+    pick = 16'd0;
     for (k = 0; k < 6; k = k + 1) begin
       if (oldest[k]) begin
-        chosen = chosen | offered[16*k +: 16];
+        pick = pick | offered[16*k +: 16];
       end
     end
   end
-
-  wire [15:0] pick = lowest16(chosen);
 
   reg [3:0] pick_number;
   integer i;
@@ -106,6 +110,7 @@ module porrima_lookup (
   end
 
   assign lookup_valid = |has_candidate & ~fill_valid;
+  assign lookup_pick = pick;
   assign lookup_entry = pick_number;
 
 endmodule

@@ -35,7 +35,7 @@ module porrima_merge #(
   output [15:0] alloc_entries,
 
   // entry lines for the lookup and the fill
-  input [3:0] lookup_entry,
+  input [15:0] lookup_pick,
   output [39:0] lookup_line,
   input [3:0] fill_entry,
   output [39:0] fill_line,
@@ -44,7 +44,7 @@ module porrima_merge #(
   // compare stage
   input cmp_valid,
   input cmp_fill,
-  input [3:0] cmp_entry,
+  input [15:0] cmp_onehot,
   input cmp_hit,
   input serve_others,
   output serve_place,
@@ -72,18 +72,22 @@ module porrima_merge #(
     end
   endfunction
 
-  // Count set bits below a position
-  function [3:0] count_below;
-    input [15:0] bits;
-    input [4:0] position;
-    integer i;
+  // Add one bit to a thermometer count
+  // Bit k of a count is set when more than k bits were added. Counting in
+  // this form keeps adders out of the allocate path.
+  function [LANES-1:0] count_in;
+    input [LANES-1:0] count;
+    input bit_in;
     begin
-      count_below = 4'd0;
-      for (i = 0; i < 16; i = i + 1) begin
-        if (i < {27'd0, position}) begin
-          count_below = count_below + {3'd0, bits[i]};
-        end
-      end
+      count_in = count | ({LANES{bit_in}} & {count[LANES-2:0], 1'b1});
+    end
+  endfunction
+
+  // Turn a thermometer count into a one-hot value
+  function [LANES-1:0] exactly;
+    input [LANES-1:0] count;
+    begin
+      exactly = ~count & {count[LANES-2:0], 1'b1};
     end
   endfunction
 
@@ -122,6 +126,18 @@ module porrima_merge #(
     end
   endfunction
 
+  // Select an entry's line by a one-hot vector
+  function [39:0] select_line;
+    input [15:0] onehot;
+    integer i;
+    begin
+      select_line = 40'd0;
+      for (i = 0; i < 16; i = i + 1) begin
+        select_line = select_line | ({40{onehot[i]}} & entry_line[40*i +: 40]);
+      end
+    end
+  endfunction
+
   // Entry state
   reg [15:0] valid_q;
   reg [15:0] outstanding_q;
@@ -142,6 +158,11 @@ module porrima_merge #(
   reg [LANES*40-1:0] skid_lane_line;
   reg [LANES*4-1:0] skid_lane_word;
 
+  // Copies of skid_valid, one for each lane
+  // Each copy selects one lane's line, which keeps the fanout of the select
+  // off the lane compare.
+  reg [LANES-1:0] skid_select;
+
   // Select the group in the merge stage
   wire merge_valid = skid_valid | grp_valid;
   wire merge_first = skid_valid ? skid_first : grp_first;
@@ -151,35 +172,52 @@ module porrima_merge #(
   wire merge_elem8 = skid_valid ? skid_elem8 : grp_elem8;
   wire [3:0] merge_base = skid_valid ? skid_base : grp_base;
   wire [LANES-1:0] merge_lane_valid = skid_valid ? skid_lane_valid : grp_lane_valid;
-  wire [LANES*40-1:0] merge_lane_line = skid_valid ? skid_lane_line : grp_lane_line;
+  wire [LANES*40-1:0] merge_lane_line;
   wire [LANES*4-1:0] merge_lane_word = skid_valid ? skid_lane_word : grp_lane_word;
   wire [LANES-1:0] lane_live = merge_valid ? merge_lane_valid : {LANES{1'b0}};
 
+  genvar c;
+  generate
+    for (c = 0; c < LANES; c = c + 1) begin : select
+      assign merge_lane_line[40*c +: 40] = skid_select[c] ? skid_lane_line[40*c +: 40] : grp_lane_line[40*c +: 40];
+    end
+  endgenerate
+
   // Free entries and their order
   wire [15:0] free = ~valid_q;
-  wire [63:0] free_rank;
+  wire [16*LANES-1:0] free_below;
+  wire [16*LANES-1:0] free_rank;
+  wire [LANES-1:0] free_total;
 
   genvar e;
   generate
-    for (e = 0; e < 16; e = e + 1) begin : rank
-      assign free_rank[4*e +: 4] = count_below(free, e[4:0]);
+    for (e = 0; e < 16; e = e + 1) begin : order
+      if (e == 0) begin : lowest
+        assign free_below[0 +: LANES] = {LANES{1'b0}};
+      end else begin : above
+        assign free_below[LANES*e +: LANES] = count_in(free_below[LANES*(e-1) +: LANES], free[e-1]);
+      end
+      assign free_rank[LANES*e +: LANES] = {LANES{free[e]}} & exactly(free_below[LANES*e +: LANES]);
     end
   endgenerate
+
+  assign free_total = count_in(free_below[LANES*15 +: LANES], free[15]);
 
   // Compare lanes with entries and with lower lanes
   wire [LANES*16-1:0] match;
   wire [LANES*LANES-1:0] same;
   wire [LANES-1:0] leader;
+  wire [LANES*LANES-1:0] leaders_below;
+  wire [LANES-1:0] leaders_total;
   wire [LANES*16-1:0] leader_entry;
   wire [LANES*16-1:0] lane_onehot;
-  wire [LANES-1:0] lane_served;
 
   genvar l;
   genvar j;
   generate
     for (l = 0; l < LANES; l = l + 1) begin : lane
       wire [39:0] line = merge_lane_line[40*l +: 40];
-      wire [3:0] rank_of_lane = count_below({{(16-LANES){1'b0}}, leader}, l[4:0]);
+      wire [LANES-1:0] leader_rank = exactly(leaders_below[LANES*l +: LANES]);
       wire [16*LANES-1:0] copied;
 
       for (e = 0; e < 16; e = e + 1) begin : against_entry
@@ -197,9 +235,15 @@ module porrima_merge #(
       // A leader is the lowest lane of a line that no entry holds
       assign leader[l] = lane_live[l] & ~|match[16*l +: 16] & ~|same[LANES*l +: LANES];
 
+      if (l == 0) begin : first_lane
+        assign leaders_below[0 +: LANES] = {LANES{1'b0}};
+      end else begin : later_lane
+        assign leaders_below[LANES*l +: LANES] = count_in(leaders_below[LANES*(l-1) +: LANES], leader[l-1]);
+      end
+
       // The n-th leader takes the n-th free entry
       for (e = 0; e < 16; e = e + 1) begin : take
-        assign leader_entry[16*l + e] = leader[l] & free[e] & (free_rank[4*e +: 4] == rank_of_lane);
+        assign leader_entry[16*l + e] = leader[l] & |(leader_rank & free_rank[LANES*e +: LANES]);
       end
 
       // Other lanes of a new line copy their leader's entry
@@ -208,13 +252,15 @@ module porrima_merge #(
       end
 
       assign lane_onehot[16*l +: 16] = match[16*l +: 16] | leader_entry[16*l +: 16] | or_lanes(copied);
-      assign lane_served[l] = ~leader[l] | |leader_entry[16*l +: 16];
       assign alloc_lane_entry[4*l +: 4] = encode16(lane_onehot[16*l +: 16]);
     end
   endgenerate
 
+  assign leaders_total = count_in(leaders_below[LANES*(LANES-1) +: LANES], leader[LANES-1]);
+
   // Accept the whole group or none of it
-  wire accept = merge_valid & (~merge_first | slot_available) & (&lane_served);
+  wire enough = &(~leaders_total | free_total);
+  wire accept = merge_valid & (~merge_first | slot_available) & enough;
   wire [15:0] allocate = accept ? or_lanes(leader_entry) : 16'd0;
   wire [15:0] lane_match = or_lanes(match & spread(lane_live));
 
@@ -222,7 +268,6 @@ module porrima_merge #(
   // A compare whose entry is already outstanding, or was freed by the compare
   // before it, is cancelled: the scheduler may pick an entry whose compare is
   // still running, so a second lookup can trail a miss or a freeing hit.
-  wire [15:0] cmp_onehot = 16'd1 << cmp_entry;
   wire [15:0] cmp_ready_state = cmp_fill ? outstanding_q : ~outstanding_q;
   wire cmp_open = |(cmp_onehot & valid_q & cmp_ready_state);
   wire cmp_live = cmp_valid & cmp_open;
@@ -296,11 +341,15 @@ module porrima_merge #(
     skid_lane_word <= grp_lane_word;
   end
 
+  wire skid_next = skid_load | (skid_valid & ~accept);
+
   always @(posedge clk) begin
     if (reset) begin
       skid_valid <= 1'b0;
+      skid_select <= {LANES{1'b0}};
     end else begin
-      skid_valid <= skid_load | (skid_valid & ~accept);
+      skid_valid <= skid_next;
+      skid_select <= {LANES{skid_next}};
     end
   end
 
@@ -316,7 +365,7 @@ module porrima_merge #(
   assign alloc_lane_valid = lane_live;
   assign alloc_lane_word = merge_lane_word;
   assign alloc_entries = or_lanes(lane_onehot & spread(lane_live));
-  assign lookup_line = entry_line[40*lookup_entry +: 40];
+  assign lookup_line = select_line(lookup_pick);
   assign fill_line = entry_line[40*fill_entry +: 40];
   assign entry_outstanding = outstanding_q;
   assign serve_place = cmp_live & cmp_hit;

@@ -29,6 +29,7 @@ module porrima_slots #(
   // compare stage
   input cmp_valid,
   input [3:0] cmp_entry,
+  input [15:0] cmp_onehot,
   input serve_place,
   output serve_others,
 
@@ -125,7 +126,6 @@ module porrima_slots #(
   endgenerate
 
   // Served slot: the oldest one that waits on the compared entry
-  wire [15:0] cmp_onehot = 16'd1 << cmp_entry;
   wire [5:0] waits_on_cmp;
   wire [5:0] served = oldest(waits_on_cmp, head);
   wire [5:0] done;
