@@ -199,7 +199,7 @@ rule  RTL signal                                             module
 6     ``match`` uses ``valid_q``, and ``allocate`` takes      ``porrima_merge``
       entries that are free in ``valid_q``
 7     ``accept`` requires ``slot_available`` for a first     ``porrima_merge``
-      group and ``lane_served`` for every lane
+      group and ``enough`` free entries for its leaders
 8     ``lookup_valid`` is low while ``fill_valid`` is high,   ``porrima_lookup``, ``porrima_merge``
       and ``served_entry`` clears ``outstanding_q``
 9     ``read_pending_q`` holds each miss until the memory     ``porrima_merge``
