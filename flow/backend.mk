@@ -50,3 +50,17 @@ final: route
 	$(call layout_stage,final,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_SCRIPTS),$(FINAL_GDS), \
 	    $(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	    $(LAYOUT_MAKE) do-gds)
+
+# hand-off views: timing views from constraints without the driving cells, one corner a session
+handoff: final
+	$(call layout_stage,handoff,$(FINAL_GDS) $(FINAL_DEF) flow/views.tcl signoff/offsets.csv doc/offsets.rst $(LAYOUT_SCRIPTS),$(HANDOFF)/porrima.gds, \
+	    grep -v "^set_driving_cell" $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/6_views.sdc && \
+	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=slow && \
+	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=fast && \
+	    mkdir -p $(HANDOFF) && \
+	    cp $(FINAL_GDS) $(HANDOFF)/porrima.gds && \
+	    cp $(LAYOUT_RESULTS)/porrima.lef $(LAYOUT_RESULTS)/porrima_slow.lib $(LAYOUT_RESULTS)/porrima_fast.lib $(HANDOFF)/ && \
+	    cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF)/porrima.v && \
+	    cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF)/porrima.spef && \
+	    cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF)/porrima.sdc && \
+	    cp constraints/porrima_func.sdc constraints/porrima_shift.sdc signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)

@@ -15,3 +15,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "cts: took [llength $::sram_clock_pins] SRAM clock pins off the tree"
+
+# Swap the clock gates for the stronger SLVT gate
+# Synthesis keeps to the smallest gate, which adds a level to every gated branch and about 20 ps to the insertion delay.
+set stronger_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $stronger_gate
+        incr swapped
+    }
+}
+puts "cts: $swapped clock gates swapped for [$stronger_gate getName]"

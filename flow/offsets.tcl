@@ -15,4 +15,4 @@ if {![llength $offset_rows]} {
     puts "offsets: the table lists none, nothing applied"
     return
 }
-error "offsets: [llength $offset_rows] rows, but no offset has been built yet"
+error "offsets: the table lists [llength $offset_rows] rows, and this script builds none: add the insertion before listing one"

@@ -46,7 +46,8 @@ foreach net [$block getNets] {
 }
 puts "post_cts: [llength $leaf_nets] leaf nets on the free core_clk tree"
 
-# Hang each SRAM clock pin on the nearest leaf net
+# Give each SRAM clock pin a buffer of its own beside the nearest leaf buffer
+# The pin loads 25 fF, about as much as a whole leaf cluster, so it gets a driver of its own fed from the leaf buffer's input.
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name net_name
     set pin [[$block findInst $inst_name] findITerm clk]
@@ -60,12 +61,16 @@ foreach entry $::sram_clock_pins {
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "post_cts: %s clk on %s, %.1f um from its driver" $inst_name [$best getName] \
+    $pin connect [[$best findITerm A] getNet]
+    set name [string map {\\ "" [ "" ] "" . _} $inst_name]
+    insert_buffer -load_pins [list $inst_name/clk] -buffer_cell [[$best getMaster] getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+    puts [format "post_cts: %s clk fed beside %s, %.1f um away" $inst_name [$best getName] \
         [expr {$best_distance / double($dbu)}]]
 }
 
@@ -86,7 +91,7 @@ proc clock_root_net {port} {
     set mux [[lindex $mux 0] getInst]
     [$mux findITerm Y] getNet
 }
-foreach step {1 2 3 4 5 6} {
+for {set step 0} {$step < 16} {incr step} {
     set core_mean [mean_clock_arrival core_clk slow]
     set cfg_mean [mean_clock_arrival cfg_clk slow]
     puts [format "post_cts: mean arrival at SS, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
