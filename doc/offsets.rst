@@ -23,19 +23,27 @@ Offsets
      - Reason
      - Slack without (ps)
      - Slack with (ps)
-   * - None yet
+   * - None
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - No path needs one
+     - Setup is met at SS without offsets
+     - +30.9
+     - +30.9
 
-No offset has been chosen yet. Offsets are chosen at the clock tree stage
-from the worst paths of the placed design, and each one is entered here and
-in ``signoff/offsets.csv`` in the same change. Give the setup slack of the
-path served with and without the offset at SS, and check the hold cost of the
-offset at FF before you take it.
+No offset is applied. Setup was met at every stage without one: +57.6 ps
+after placement, +15.8 ps after the clock tree and its repair, +38.4 ps after
+repair on global routes and +30.9 ps on the routed and extracted design, all
+at SS with the functional-mode constraints. An offset needs a failing path to
+serve, so none was taken, and every sink is held to the 80 ps skew limit
+instead. The SRAM clock pins and the merge-loop flip-flops stay at nominal.
+
+Offsets are chosen at the clock tree stage from the worst paths of the placed
+or routed design, and each one is entered here and in ``signoff/offsets.csv``
+in the same change. Give the setup slack of the path served with and without
+the offset at SS, and check the hold cost of the offset at FF before you take
+it. ``flow/offsets.tcl`` reads the table after the tree is built and ahead of
+timing repair.
 
 Rules
 -----
