@@ -19,10 +19,18 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 =====  ================  ========  ========  ========  ========  =====  ========================
 1      global placement  +57.6     0         -0.4 ps   0.099     n/a    8,620 cells, 9,193 macros
 2      global placement  -32.6     -1,196    -1.3 ps   0.099     n/a    8,638 cells, 9,193 macros
+3      GDS               +20.3     0         +8.5 ps   0         0      9,808 cells, 9,193 macros
+4      GDS               +30.9     0         +7.0 ps   0         0      9,540 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
 counted from detailed routing on, which this stage does not reach.
+
+Routed rows are taken on the final database with extracted parasitics, setup
+at SS and hold at FF, and you can repeat them with ``make final``. Their
+overflow is the hard overflow left after global routing, and their DRC count
+is the router's. The picture ``routed.png`` is drawn from run 4's final DEF by
+``routed_picture.tcl``.
 
 Records
 -------
@@ -33,3 +41,5 @@ Records
   the constraint fix that it led to (run 1).
 - ``placement_2.rst``: placement after the lookup change in the merge table,
   whose worst paths run from the data SRAMs through the crossbar (run 2).
+- ``routing_1.rst``: the first two routed runs, the late SRAM clocks and clock
+  gates, and their fix (runs 3 and 4).
