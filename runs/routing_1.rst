@@ -39,8 +39,8 @@ placed at the pin and fed from the input of the nearest leaf buffer of the
 ungated core_clk tree, so it arrives at about the leaves' time. The clock
 gates are swapped for ICGx2 SLVT cells before the tree is built, which took
 20 ps off the tree builder's longest latency. Larger leaf clusters (40 sinks,
-60 um) made the tree one level deeper and 37 ps later, and copying clock gates
-(``-clone_clock_gates``) changed nothing and took 14 minutes, so neither was
+60 um) made the tree one level deeper and 37 ps later, and letting the tree
+builder copy clock gates changed nothing and took 14 minutes, so neither was
 kept.
 
 ========================================  ==========  ==========
