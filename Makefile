@@ -35,3 +35,7 @@ function:
 
 # landing checks
 ci: function place eqcheck early check-floorplan check-floorplan-bad reset-sim reset-sim-bad
+
+# feed points of the IR-drop check, from the final DEF
+power-sources:
+	python3 scripts/power_sources.py build/layout/results/asap7/porrima/base/6_final.def signoff/power_sources.toml

@@ -1,6 +1,6 @@
 # Porrima-SGE sign-off configuration
 
-include = "signoff/porrima.limits.toml"
+include = ["signoff/porrima.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -9,8 +9,8 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/porrima/base/1_2_yosys.v"
-def = "build/flow/results/asap7/porrima/base/6_final.def"
-gds = "build/flow/results/asap7/porrima/base/6_final.gds"
+def = "build/layout/results/asap7/porrima/base/6_final.def"
+gds = "build/layout/results/asap7/porrima/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -61,3 +61,8 @@ input_ns = [0.0, 0.625]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.625]
+
+# power from the all-hit workload run, in functional mode
+[power]
+mode = "func"
+workload = "test=workload"
