@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CORES ?= 8
 SIGNOFF_CONFIG := signoff/porrima.toml
 
-.PHONY: all ci model bench function early-check signoff help
+.PHONY: all ci model bench function signoff signoff-run power-sources help
 
 all: ci
 
@@ -20,6 +20,7 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
 include scripts/targets.mk
+include flow/backend.mk
 
 # protocol models
 model:
@@ -39,3 +40,12 @@ ci: function place eqcheck early check-floorplan check-floorplan-bad reset-sim r
 # feed points of the IR-drop check, from the final DEF
 power-sources:
 	python3 scripts/power_sources.py build/layout/results/asap7/porrima/base/6_final.def signoff/power_sources.toml
+
+# every stage from a clean checkout to GDS, then the sign-off and the project's own checks
+signoff: final handoff
+	$(MAKE) power-sources
+	$(MAKE) signoff-run
+	$(MAKE) project-checks scan-simulation reset-sim
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/porrima
