@@ -111,11 +111,13 @@ read_built_constraints
 
 # Pad the reset inputs into their synchronizers
 # The flow's constraints skip hold from the reset ports, but sign-off checks it in shift mode, where the first stage missed by 23 ps at FF, so each entry gets four buffers.
+# The buffers are kept from repair, which would take them out again as needless.
 foreach sink {u_core_reset_sync.stage1$_DFF_P_/D u_cfg_reset_sync.stage1$_DFF_P_/D} {
     set sync [lindex [split $sink .] 0]
     for {set count 0} {$count < 4} {incr count} {
-        insert_buffer -load_pins [get_pins $sink] -buffer_cell BUFx2_ASAP7_75t_R \
-            -buffer_name ${sync}_hold -net_name ${sync}_hold
+        set buffer [insert_buffer -load_pins [get_pins $sink] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name ${sync}_hold -net_name ${sync}_hold]
+        set_dont_touch $buffer
     }
 }
 puts "post_cts: reset inputs padded"
