@@ -21,6 +21,8 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 2      global placement  -32.6     -1,196    -1.3 ps   0.099     n/a    8,638 cells, 9,193 macros
 3      GDS               +20.3     0         +8.5 ps   0         0      9,808 cells, 9,193 macros
 4      GDS               +30.9     0         +7.0 ps   0         0      9,540 cells, 9,193 macros
+5      GDS               +44.6     0         +7.8 ps   0         0      not measured
+6      GDS               +24.0     0         +6.5 ps   0         0      9,554 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -43,3 +45,5 @@ Records
   whose worst paths run from the data SRAMs through the crossbar (run 2).
 - ``routing_1.rst``: the first two routed runs, the late SRAM clocks and clock
   gates, and their fix (runs 3 and 4).
+- ``routing_2.rst``: hold from the reset inputs in shift mode, found by
+  sign-off's timing checks, and its fix (runs 5 and 6).
