@@ -28,13 +28,13 @@ Offsets
      - 0
      - No path needs one
      - Setup is met at SS without offsets
-     - +30.9
-     - +30.9
+     - +44.6
+     - +44.6
 
 No offset is applied. Setup was met at every stage without one: +57.6 ps
-after placement, +15.8 ps after the clock tree and its repair, +38.4 ps after
-repair on global routes and +30.9 ps on the routed and extracted design, all
-at SS with the functional-mode constraints. An offset needs a failing path to
+after placement, +15.7 ps after the clock tree and its repair, +31.9 ps after
+repair on global routes and +44.6 ps in the sign-off timing of the routed and
+extracted design, all at SS with the functional-mode constraints. An offset needs a failing path to
 serve, so none was taken, and every sink is held to the 80 ps skew limit
 instead. The SRAM clock pins and the merge-loop flip-flops stay at nominal.
 
