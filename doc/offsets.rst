@@ -31,12 +31,12 @@ Offsets
      - +44.6
      - +44.6
 
-No offset is applied. Setup was met at every stage without one: +57.6 ps
-after placement, +15.7 ps after the clock tree and its repair, +31.9 ps after
-repair on global routes and +44.6 ps in the sign-off timing of the routed and
-extracted design, all at SS with the functional-mode constraints. An offset needs a failing path to
-serve, so none was taken, and every sink is held to the 80 ps skew limit
-instead. The SRAM clock pins and the merge-loop flip-flops stay at nominal.
+No offset is applied. The placed design missed setup by 32.6 ps with ideal
+clocks, and repair met it at every later stage without an offset: +15.7 ps
+after the clock tree, +31.9 ps after repair on global routes and +44.6 ps in
+the sign-off timing of the routed and extracted design, all at SS with the
+functional-mode constraints. An offset needs a failing path to serve, so none
+was taken, and every sink is held to the 80 ps skew limit instead. The SRAM clock pins and the merge-loop flip-flops stay at nominal.
 
 Offsets are chosen at the clock tree stage from the worst paths of the placed
 or routed design, and each one is entered here and in ``signoff/offsets.csv``
