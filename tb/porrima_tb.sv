@@ -11,6 +11,7 @@ module porrima_tb;
 
   localparam int LATENCY_GOAL = 16;
   localparam real RATE_GOAL = 2.0;
+  localparam int AXI_TIMEOUT = 4000;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -92,10 +93,6 @@ module porrima_tb;
       core_clk = 1'b0;
     end
   end
-
-  function automatic void note(string message);
-    $display("cycle %0d: %s", cycle, message);
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Host port
@@ -181,11 +178,34 @@ module porrima_tb;
 
   int axi_delay_max = 0;
   int cfg_epoch = 0;
-  bit write_busy = 1'b0;
-  bit read_busy = 1'b0;
 
-  task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe,
-                           output bit [1:0] resp, output bit answered, output longint accepted_edge);
+  // Transactions go through one write process and one read process, so that
+  // callers only queue a request and wait for its result.
+  typedef struct {
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+  } axi_request_t;
+
+  typedef struct {
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit        answered;
+    longint    taken;
+  } axi_result_t;
+
+  axi_request_t write_requests[$];
+  axi_request_t read_requests[$];
+  axi_result_t write_results[int];
+  axi_result_t read_results[int];
+  int write_tickets = 0;
+  int read_tickets = 0;
+  int writes_done = 0;
+  int reads_done = 0;
+
+  initial begin : write_master
+    axi_request_t request;
+    axi_result_t result;
     int epoch;
     int aw_wait;
     int w_wait;
@@ -196,126 +216,186 @@ module porrima_tb;
     bit [1:0] expected;
     longint rise;
 
-    while (write_busy)
-      @(posedge cfg_clk);
-    write_busy = 1'b1;
-    epoch = cfg_epoch;
-    aw_wait = range(0, axi_delay_max);
-    w_wait = range(0, axi_delay_max);
-    b_wait = range(0, axi_delay_max);
-    accepted = 1'b0;
-    answered = 1'b0;
-    flush = 1'b0;
-    resp = 2'b11;
-    expected = 2'b00;
-    accepted_edge = -1;
-    rise = -1;
+    forever begin
+      while (write_requests.size() == 0)
+        @(posedge core_clk);
+      request = write_requests.pop_front();
+      epoch = cfg_epoch;
+      aw_wait = range(0, axi_delay_max);
+      w_wait = range(0, axi_delay_max);
+      b_wait = range(0, axi_delay_max);
+      accepted = 1'b0;
+      flush = 1'b0;
+      expected = 2'b00;
+      rise = -1;
+      result.data = 32'd0;
+      result.resp = 2'b11;
+      result.answered = 1'b0;
+      result.taken = -1;
 
-    // Raise both valids after their delays and hold them until taken
-    step = 0;
-    while (!accepted && epoch == cfg_epoch) begin
-      @(negedge core_clk);
-      if (step >= aw_wait) begin
-        cfg_awvalid = 1'b1;
-        cfg_awaddr = addr;
-      end
-      if (step >= w_wait) begin
-        cfg_wvalid = 1'b1;
-        cfg_wdata = data;
-        cfg_wstrb = strobe;
-      end
-      @(posedge cfg_clk);
-      if (cfg_awvalid === 1'b1 && cfg_awready === 1'b1 && cfg_wvalid === 1'b1 && cfg_wready === 1'b1) begin
-        accepted = 1'b1;
-        accepted_edge = cycle;
-        flush = model.write(addr, data, strobe, cycle, expected);
-      end
-      step++;
-    end
-    @(negedge core_clk);
-    cfg_awvalid = 1'b0;
-    cfg_wvalid = 1'b0;
-
-    // Take the response after its delay
-    step = 0;
-    while (accepted && !answered && epoch == cfg_epoch) begin
-      if (step > 0)
+      // Raise both valids after their delays and hold them until taken
+      step = 0;
+      while (!accepted && epoch == cfg_epoch) begin
         @(negedge core_clk);
-      if (step >= b_wait)
-        cfg_bready = 1'b1;
-      @(posedge cfg_clk);
-      if (cfg_bvalid === 1'b1 && rise < 0)
-        rise = cycle - 1;
-      if (cfg_bvalid === 1'b1 && cfg_bready === 1'b1) begin
-        answered = 1'b1;
-        resp = cfg_bresp;
+        if (step >= aw_wait) begin
+          cfg_awvalid = 1'b1;
+          cfg_awaddr = request.addr;
+        end
+        if (step >= w_wait) begin
+          cfg_wvalid = 1'b1;
+          cfg_wdata = request.data;
+          cfg_wstrb = request.strobe;
+        end
+        @(posedge cfg_clk);
+        if (cfg_awvalid === 1'b1 && cfg_awready === 1'b1 && cfg_wvalid === 1'b1 && cfg_wready === 1'b1) begin
+          accepted = 1'b1;
+          result.taken = cycle;
+          flush = model.write(request.addr, request.data, request.strobe, cycle, expected);
+        end
+        step++;
+        if (step > AXI_TIMEOUT) begin
+          fail($sformatf("write to %h not accepted after %0d cfg cycles", request.addr, AXI_TIMEOUT));
+          break;
+        end
       end
-      step++;
+      @(negedge core_clk);
+      cfg_awvalid = 1'b0;
+      cfg_wvalid = 1'b0;
+
+      // Take the response after its delay
+      step = 0;
+      while (accepted && !result.answered && epoch == cfg_epoch) begin
+        if (step > 0)
+          @(negedge core_clk);
+        if (step >= b_wait)
+          cfg_bready = 1'b1;
+        @(posedge cfg_clk);
+        if (cfg_bvalid === 1'b1 && rise < 0)
+          rise = cycle - 1;
+        if (cfg_bvalid === 1'b1 && cfg_bready === 1'b1) begin
+          result.answered = 1'b1;
+          result.resp = cfg_bresp;
+        end
+        step++;
+        if (step > AXI_TIMEOUT) begin
+          fail($sformatf("no write response for %h after %0d cfg cycles", request.addr, AXI_TIMEOUT));
+          break;
+        end
+      end
+      @(negedge core_clk);
+      cfg_bready = 1'b0;
+
+      if (result.answered && flush)
+        model.flush_answer(rise);
+      if (result.answered && result.resp !== expected)
+        fail($sformatf("write of %h to %h strobe %b: response %b, expected %b",
+                       request.data, request.addr, request.strobe, result.resp, expected));
+      write_results[writes_done] = result;
+      writes_done++;
     end
-    @(negedge core_clk);
-    cfg_bready = 1'b0;
+  end
 
-    if (answered && flush)
-      model.flush_answer(rise);
-    if (answered && resp !== expected)
-      fail($sformatf("write of %h to %h strobe %b: response %b, expected %b", data, addr, strobe, resp, expected));
-    write_busy = 1'b0;
-  endtask
-
-  task automatic axi_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp,
-                          output bit answered, output longint accepted_edge);
+  initial begin : read_master
+    axi_request_t request;
+    axi_result_t result;
     int epoch;
     int ar_wait;
     int r_wait;
     int step;
     bit accepted;
 
-    while (read_busy)
-      @(posedge cfg_clk);
-    read_busy = 1'b1;
-    epoch = cfg_epoch;
-    ar_wait = range(0, axi_delay_max);
-    r_wait = range(0, axi_delay_max);
-    accepted = 1'b0;
-    answered = 1'b0;
-    data = 32'd0;
-    resp = 2'b11;
-    accepted_edge = -1;
+    forever begin
+      while (read_requests.size() == 0)
+        @(posedge core_clk);
+      request = read_requests.pop_front();
+      epoch = cfg_epoch;
+      ar_wait = range(0, axi_delay_max);
+      r_wait = range(0, axi_delay_max);
+      accepted = 1'b0;
+      result.data = 32'd0;
+      result.resp = 2'b11;
+      result.answered = 1'b0;
+      result.taken = -1;
 
-    step = 0;
-    while (!accepted && epoch == cfg_epoch) begin
-      @(negedge core_clk);
-      if (step >= ar_wait) begin
-        cfg_arvalid = 1'b1;
-        cfg_araddr = addr;
-      end
-      @(posedge cfg_clk);
-      if (cfg_arvalid === 1'b1 && cfg_arready === 1'b1) begin
-        accepted = 1'b1;
-        accepted_edge = cycle;
-      end
-      step++;
-    end
-    @(negedge core_clk);
-    cfg_arvalid = 1'b0;
-
-    step = 0;
-    while (accepted && !answered && epoch == cfg_epoch) begin
-      if (step > 0)
+      step = 0;
+      while (!accepted && epoch == cfg_epoch) begin
         @(negedge core_clk);
-      if (step >= r_wait)
-        cfg_rready = 1'b1;
-      @(posedge cfg_clk);
-      if (cfg_rvalid === 1'b1 && cfg_rready === 1'b1) begin
-        answered = 1'b1;
-        data = cfg_rdata;
-        resp = cfg_rresp;
+        if (step >= ar_wait) begin
+          cfg_arvalid = 1'b1;
+          cfg_araddr = request.addr;
+        end
+        @(posedge cfg_clk);
+        if (cfg_arvalid === 1'b1 && cfg_arready === 1'b1) begin
+          accepted = 1'b1;
+          result.taken = cycle;
+        end
+        step++;
+        if (step > AXI_TIMEOUT) begin
+          fail($sformatf("read of %h not accepted after %0d cfg cycles", request.addr, AXI_TIMEOUT));
+          break;
+        end
       end
-      step++;
+      @(negedge core_clk);
+      cfg_arvalid = 1'b0;
+
+      step = 0;
+      while (accepted && !result.answered && epoch == cfg_epoch) begin
+        if (step > 0)
+          @(negedge core_clk);
+        if (step >= r_wait)
+          cfg_rready = 1'b1;
+        @(posedge cfg_clk);
+        if (cfg_rvalid === 1'b1 && cfg_rready === 1'b1) begin
+          result.answered = 1'b1;
+          result.data = cfg_rdata;
+          result.resp = cfg_rresp;
+        end
+        step++;
+        if (step > AXI_TIMEOUT) begin
+          fail($sformatf("no read data for %h after %0d cfg cycles", request.addr, AXI_TIMEOUT));
+          break;
+        end
+      end
+      @(negedge core_clk);
+      cfg_rready = 1'b0;
+      read_results[reads_done] = result;
+      reads_done++;
     end
-    @(negedge core_clk);
-    cfg_rready = 1'b0;
-    read_busy = 1'b0;
+  end
+
+  task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] resp, output bit answered, output longint accepted_edge);
+    axi_request_t request;
+    int ticket;
+    request.addr = addr;
+    request.data = data;
+    request.strobe = strobe;
+    ticket = write_tickets++;
+    write_requests.push_back(request);
+    while (writes_done <= ticket)
+      @(posedge core_clk);
+    resp = write_results[ticket].resp;
+    answered = write_results[ticket].answered;
+    accepted_edge = write_results[ticket].taken;
+    write_results.delete(ticket);
+  endtask
+
+  task automatic axi_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp,
+                          output bit answered, output longint accepted_edge);
+    axi_request_t request;
+    int ticket;
+    request.addr = addr;
+    request.data = 32'd0;
+    request.strobe = 4'd0;
+    ticket = read_tickets++;
+    read_requests.push_back(request);
+    while (reads_done <= ticket)
+      @(posedge core_clk);
+    data = read_results[ticket].data;
+    resp = read_results[ticket].resp;
+    answered = read_results[ticket].answered;
+    accepted_edge = read_results[ticket].taken;
+    read_results.delete(ticket);
   endtask
 
   task automatic cfg_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe = 4'hf);
@@ -382,7 +462,7 @@ module porrima_tb;
         fail($sformatf("STATUS reads %h, bits [31:2] must be 0", status));
       if (cycle - start > limit) begin
         fail($sformatf("flush not finished after %0d cycles, STATUS %h", limit, status));
-        finish_run();
+        stop_run();
       end
     end while (status[1:0] != 2'b00);
   endtask
@@ -405,15 +485,20 @@ module porrima_tb;
 
   // Disable, write every field, then enable, which requests a flush
   task automatic program_window(input int w, input porrima_window_t descriptor);
-    cfg_write(register(w, 'h1c), {30'd0, descriptor.elem8, 1'b0});
-    cfg_write(register(w, 'h00), descriptor.start[31:0]);
-    cfg_write(register(w, 'h04), {24'd0, descriptor.start[39:32]});
-    cfg_write(register(w, 'h08), {1'b0, descriptor.length});
-    cfg_write(register(w, 'h0c), descriptor.index_base[31:0]);
-    cfg_write(register(w, 'h10), {24'd0, descriptor.index_base[39:32]});
-    cfg_write(register(w, 'h14), descriptor.data_base[31:0]);
-    cfg_write(register(w, 'h18), {18'd0, descriptor.data_base[45:32]});
-    cfg_write(register(w, 'h1c), {30'd0, descriptor.elem8, descriptor.enable});
+    bit [31:0] values[9];
+    int offsets[9];
+    offsets = '{'h1c, 'h00, 'h04, 'h08, 'h0c, 'h10, 'h14, 'h18, 'h1c};
+    values = '{{30'd0, descriptor.elem8, 1'b0},
+               descriptor.start[31:0],
+               {24'd0, descriptor.start[39:32]},
+               {1'b0, descriptor.length},
+               descriptor.index_base[31:0],
+               {24'd0, descriptor.index_base[39:32]},
+               descriptor.data_base[31:0],
+               {18'd0, descriptor.data_base[45:32]},
+               {30'd0, descriptor.elem8, descriptor.enable}};
+    for (int i = 0; i < 9; i++)
+      cfg_write(register(w, offsets[i]), values[i]);
   endtask
 
   task automatic disable_window(input int w);
@@ -429,121 +514,17 @@ module porrima_tb;
     return {line, 6'(range(0, 63))};
   endfunction
 
-  function automatic bit [31:0] slot_index(bit elem8, longint line_offset, int slot);
-    if (elem8)
-      return 32'(line_offset * 8 + slot);
-    return 32'(line_offset * 16 + slot);
-  endfunction
-
-  // Write the indices of one dense line into its index line
-  task automatic write_indices(input bit [39:0] index_line, input bit elem8, input bit odd, input bit [31:0] indices[16]);
-    bit [511:0] data;
-    data = memory.line_data(index_line);
-    if (elem8) begin
-      for (int k = 0; k < 8; k++)
-        data[32*(8*int'(odd) + k) +: 32] = indices[k];
-    end else begin
-      for (int k = 0; k < 16; k++)
-        data[32*k +: 32] = indices[k];
-    end
-    memory.write_line(index_line, data, cycle);
-  endtask
-
-  task automatic set_indices(input int w, input longint dense, input bit [31:0] indices[16]);
-    write_indices(porrima_model::index_line_of(model.descriptors[w], 40'(dense)), model.descriptors[w].elem8, dense[0], indices);
-  endtask
-
-  bit track_on = 1'b0;
-  bit track_conflict = 1'b0;
-  bit [39:0] data_owner[int];
-  bit [32:0] index_owner[int];
-  int expected_reads[bit [39:0]];
-
-  function automatic void expect_read(bit [39:0] line);
-    if (expected_reads.exists(line))
-      expected_reads[line]++;
-    else
-      expected_reads[line] = 1;
-  endfunction
-
-  // Lines first touched since the buffers were emptied are read exactly once
-  function automatic void track(bit [45:0] addr, bit write);
-    porrima_touch_t touch;
-    int set;
-    model.touches(addr, write, touch);
-    if (touch.error)
-      return;
-    set = int'(touch.index_key[5:0]);
-    if (!index_owner.exists(set)) begin
-      index_owner[set] = touch.index_key;
-      expect_read(touch.index_line);
-    end else if (index_owner[set] != touch.index_key) begin
-      track_conflict = 1'b1;
-    end
-    foreach (touch.data_lines[i]) begin
-      set = int'(touch.data_lines[i][7:0]);
-      if (!data_owner.exists(set)) begin
-        data_owner[set] = touch.data_lines[i];
-        expect_read(touch.data_lines[i]);
-      end else if (data_owner[set] != touch.data_lines[i]) begin
-        track_conflict = 1'b1;
-      end
-    end
-  endfunction
-
   task automatic issue(input bit [45:0] addr, input bit write = 1'b0);
     host_item_t item;
     item.addr = addr;
     item.write = write;
     host_queue.push_back(item);
-    if (track_on)
-      track(addr, write);
+    tracker.track(addr, write);
   endtask
 
   task automatic issue_dense(input int w, input longint dense);
     issue(dense_addr(w, dense));
   endtask
-
-  function automatic void reads_cold();
-    data_owner.delete();
-    index_owner.delete();
-  endfunction
-
-  function automatic void reads_begin();
-    memory.clear_reads();
-    expected_reads.delete();
-    track_conflict = 1'b0;
-    track_on = 1'b1;
-  endfunction
-
-  function automatic void reads_end(string phase);
-    int wrong;
-    bit [39:0] line;
-    track_on = 1'b0;
-    if (track_conflict) begin
-      fail($sformatf("%s: the test's lines share a buffer set, so read counts are not fixed", phase));
-      return;
-    end
-    wrong = 0;
-    if (memory.reads.first(line))
-      do begin
-        if (!expected_reads.exists(line)) begin
-          wrong++;
-          if (wrong <= 4)
-            fail($sformatf("%s: line %h read %0d times, expected none", phase, line, memory.reads[line]));
-        end
-      end while (memory.reads.next(line));
-    if (expected_reads.first(line))
-      do begin
-        if (memory.reads_of(line) != expected_reads[line]) begin
-          wrong++;
-          if (wrong <= 4)
-            fail($sformatf("%s: line %h read %0d times, expected %0d", phase, line, memory.reads_of(line), expected_reads[line]));
-        end
-      end while (expected_reads.next(line));
-    note($sformatf("%s: %0d memory reads, %0d lines expected once each, %0d wrong", phase, memory.total_reads,
-                   expected_reads.size(), wrong));
-  endfunction
 
   task automatic wait_idle(input int limit = 60000);
     longint start;
@@ -553,7 +534,7 @@ module porrima_tb;
       if (cycle - start > limit) begin
         fail($sformatf("not idle after %0d cycles: %0d queued, %0d outstanding, %0d memory reads waiting",
                        limit, host_queue.size(), model.outstanding(), mem_waiting));
-        finish_run();
+        stop_run();
       end
     end
     repeat (2)
@@ -618,9 +599,16 @@ module porrima_tb;
     cfg_epoch++;
   endtask
 
+  // Accesses offered from here on wait for the end of the reset; earlier ones may still be
+  // taken at the cfg edges before the synchronized reset gates the port.
+  task automatic wait_reset_hold();
+    while (cycle < cfg_low_at + 7)
+      @(posedge core_clk);
+  endtask
+
   // The table clears at cfg edge k+2 at the latest, six core cycles after the pin falls
   task automatic cfg_reset_release(input bit rising);
-    while (cycle < cfg_low_at + 8)
+    while (cycle < cfg_low_at + 12)
       @(posedge core_clk);
     model.cfg_reset(cfg_low_at + 6);
     cfg_edge_phase(rising);
@@ -641,7 +629,7 @@ module porrima_tb;
       @(posedge core_clk);
       if (cycle > 2000) begin
         fail("host_req_ready never rose after reset");
-        finish_run();
+        stop_run();
       end
     end
     note($sformatf("reset walk done, host_req_ready high %0d cycles after release", cycle - core_high_at));
@@ -649,44 +637,6 @@ module porrima_tb;
 
   // ---------------------------------------------------------------------------
   // Layouts
-
-  // Dense line d in lines 2d and 2d+1, eight elements in each
-  task automatic fill_pairs(input int w, input int count);
-    bit [31:0] indices[16];
-    for (int dense = 0; dense < count; dense++) begin
-      for (int k = 0; k < 8; k++) begin
-        indices[k] = slot_index(1'b0, 2 * dense, ((3 * k + dense) % 8) * 2 + (dense % 2));
-        indices[k + 8] = slot_index(1'b0, 2 * dense + 1, ((5 * k + dense + 1) % 8) * 2 + ((dense + 1) % 2));
-      end
-      set_indices(w, dense, indices);
-    end
-  endtask
-
-  // Dense line d in lines d and d+1
-  task automatic fill_sliding(input int w, input int count);
-    bit [31:0] indices[16];
-    for (int dense = 0; dense < count; dense++) begin
-      for (int k = 0; k < 8; k++) begin
-        indices[k] = slot_index(1'b0, dense, ((3 * k + dense) % 8) * 2 + (dense % 2));
-        indices[k + 8] = slot_index(1'b0, dense + 1, ((5 * k + dense) % 8) * 2 + ((dense + 1) % 2));
-      end
-      set_indices(w, dense, indices);
-    end
-  endtask
-
-  // Each element in a line of its own, drawn from a region of lines
-  task automatic fill_scattered(input int w, input int first, input int count, input int region, input int line_base);
-    bit [31:0] indices[16];
-    int elements;
-    elements = model.descriptors[w].elem8 ? 8 : 16;
-    for (int dense = first; dense < first + count; dense++) begin
-      for (int k = 0; k < 16; k++)
-        indices[k] = 32'd0;
-      for (int k = 0; k < elements; k++)
-        indices[k] = slot_index(model.descriptors[w].elem8, line_base + range(0, region - 1), range(0, elements - 1));
-      set_indices(w, dense, indices);
-    end
-  endtask
 
   // Four windows that several runs share
   localparam bit [39:0] PAIRS_START = 40'h00_1234_5000;
@@ -701,12 +651,12 @@ module porrima_tb;
 
   task automatic setup_pairs(input int w);
     program_window(w, window(PAIRS_START, 31'd64, PAIRS_INDEX, PAIRS_DATA, 1'b0));
-    fill_pairs(w, 64);
+    porrima_layout::fill_pairs(w, 64);
   endtask
 
   task automatic setup_sliding(input int w);
     program_window(w, window(SLIDE_START, 31'd64, SLIDE_INDEX, SLIDE_DATA, 1'b0));
-    fill_sliding(w, 64);
+    porrima_layout::fill_sliding(w, 64);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -719,15 +669,15 @@ module porrima_tb;
     wait_flush();
 
     note("workload: warming both buffers");
-    reads_cold();
-    reads_begin();
+    tracker.cold();
+    tracker.start();
     for (int dense = 0; dense < 64; dense++)
       issue_dense(0, dense);
     wait_idle();
-    reads_end("workload warm-up");
+    tracker.finish("workload warm-up");
 
     // Latency, one request at a time and then one every four cycles
-    reads_begin();
+    tracker.start();
     note("workload: latency of isolated hits");
     latency_on = 1'b1;
     host_limit = 1;
@@ -752,7 +702,7 @@ module porrima_tb;
         issue_dense(0, dense);
     wait_idle();
     rate_on = 1'b0;
-    reads_end("workload measured window");
+    tracker.finish("workload measured window");
 
     rate = rate_count > 1 ? real'(rate_last - rate_first) / real'(rate_count - 1) : 1.0e9;
     $display("FIGURE hit_latency_cycles %0d", latency_max);
@@ -786,34 +736,34 @@ module porrima_tb;
     memory_settings(100, 6, 30, 1'b1);
 
     note("repeat: one dense line twice back to back, all misses");
-    reads_cold();
-    reads_begin();
+    tracker.cold();
+    tracker.start();
     for (int dense = 0; dense < 64; dense += 8) begin
       issue_dense(1, dense);
       issue_dense(1, dense);
     end
     wait_idle();
-    reads_end("repeat pairs of misses");
+    tracker.finish("repeat pairs of misses");
 
     note("repeat: sliding pattern, cold lines between warm ones");
-    reads_begin();
+    tracker.start();
     for (int dense = 0; dense < 64; dense++)
       issue_dense(1, dense);
     wait_idle();
-    reads_end("repeat sliding misses");
+    tracker.finish("repeat sliding misses");
 
     note("repeat: sliding pattern, all hits, back to back");
-    reads_begin();
+    tracker.start();
     measure_rate(1, 4, 64, 1'b0, rate);
-    reads_end("repeat sliding hits");
+    tracker.finish("repeat sliding hits");
     $display("FIGURE sliding_cycles_per_line %0.3f", rate);
     if (rate > RATE_GOAL)
       fail($sformatf("sliding pattern: %0.3f cycles per line, goal at most %0.1f", rate, RATE_GOAL));
 
     note("repeat: one dense line twice back to back, all hits");
-    reads_begin();
+    tracker.start();
     measure_rate(1, 2, 64, 1'b1, rate);
-    reads_end("repeat pairs of hits");
+    tracker.finish("repeat pairs of hits");
     $display("FIGURE repeat_cycles_per_line %0.3f", rate);
     if (rate > RATE_GOAL)
       fail($sformatf("repeated dense line: %0.3f cycles per line, goal at most %0.1f", rate, RATE_GOAL));
@@ -821,8 +771,8 @@ module porrima_tb;
     note("repeat: flush, warm every fourth dense line, then the sliding pattern");
     cfg_write(REG_COMMAND, 32'd1);
     wait_flush();
-    reads_cold();
-    reads_begin();
+    tracker.cold();
+    tracker.start();
     for (int dense = 0; dense < 64; dense += 4)
       issue_dense(1, dense);
     wait_idle();
@@ -830,11 +780,10 @@ module porrima_tb;
       for (int dense = 0; dense < 64; dense++)
         issue_dense(1, dense);
     wait_idle();
-    reads_end("repeat mixed hits and misses");
+    tracker.finish("repeat mixed hits and misses");
   endtask
 
   task automatic run_merge();
-    bit [31:0] indices[16];
     note("merge: window 2 with 8-byte elements, window 3 with 4-byte elements");
     program_window(2, window(WIDE_START, 31'd64, WIDE_INDEX, WIDE_DATA, 1'b1));
     program_window(3, window(40'h00_0001_0000, 31'd64, 40'h00_00a1_0000 - 40'd32, 46'h0000_3400_2000, 1'b0));
@@ -842,65 +791,47 @@ module porrima_tb;
     memory_settings(80, 5, 80, 1'b1);
 
     // Eight lanes in one line
-    for (int dense = 0; dense < 8; dense++) begin
-      for (int k = 0; k < 8; k++)
-        indices[k] = slot_index(1'b1, dense, (3 * k + dense) % 8);
-      set_indices(2, dense, indices);
-    end
+    for (int dense = 0; dense < 8; dense++)
+      porrima_layout::set_groups(2, dense, dense, 8, 3, dense);
     // Pairs of dense lines that share two lines, four lanes in each
-    for (int dense = 8; dense < 24; dense++) begin
-      for (int k = 0; k < 8; k++)
-        indices[k] = slot_index(1'b1, 16 + 2 * ((dense - 8) / 2) + k / 4, (3 * k + dense) % 8);
-      set_indices(2, dense, indices);
-    end
+    for (int dense = 8; dense < 24; dense++)
+      porrima_layout::set_groups(2, dense, 16 + 2 * ((dense - 8) / 2), 4, 3, dense);
     // Every lane in a line of its own
-    for (int dense = 24; dense < 32; dense++) begin
-      for (int k = 0; k < 8; k++)
-        indices[k] = slot_index(1'b1, 40 + 8 * (dense - 24) + k, (5 * k + dense) % 8);
-      set_indices(2, dense, indices);
-    end
+    for (int dense = 24; dense < 32; dense++)
+      porrima_layout::set_groups(2, dense, 40 + 8 * (dense - 24), 1, 5, dense);
     // Two lines of one data-buffer set in each dense line
-    for (int dense = 32; dense < 36; dense++) begin
-      for (int k = 0; k < 8; k++)
-        indices[k] = slot_index(1'b1, 120 + (dense - 32) + 256 * (k % 2), (3 * k + dense) % 8);
-      set_indices(2, dense, indices);
-    end
+    for (int dense = 32; dense < 36; dense++)
+      porrima_layout::set_same_set(2, dense, 120 + (dense - 32));
     // Sixteen lanes over sixteen lines, and sixteen lanes in one line
-    for (int dense = 32; dense < 38; dense++) begin
-      for (int k = 0; k < 16; k++)
-        indices[k] = slot_index(1'b0, 16 * (dense - 32) + k, (7 * k + dense) % 16);
-      set_indices(3, dense, indices);
-    end
-    for (int dense = 40; dense < 48; dense++) begin
-      for (int k = 0; k < 16; k++)
-        indices[k] = slot_index(1'b0, 100 + (dense - 40), (7 * k + dense) % 16);
-      set_indices(3, dense, indices);
-    end
+    for (int dense = 32; dense < 38; dense++)
+      porrima_layout::set_groups(3, dense, 16 * (dense - 32), 1, 7, dense);
+    for (int dense = 40; dense < 48; dense++)
+      porrima_layout::set_groups(3, dense, 100 + (dense - 40), 16, 7, dense);
 
-    reads_cold();
+    tracker.cold();
     note("merge: lanes of one request in one line");
-    reads_begin();
+    tracker.start();
     for (int dense = 0; dense < 8; dense++)
       issue_dense(2, dense);
     wait_idle();
-    reads_end("merge within a request");
+    tracker.finish("merge within a request");
 
     note("merge: lines shared by consecutive requests, misses in flight");
-    reads_begin();
+    tracker.start();
     for (int dense = 8; dense < 24; dense++)
       issue_dense(2, dense);
     wait_idle();
-    reads_end("merge across slots");
+    tracker.finish("merge across slots");
 
     note("merge: every lane in its own line");
-    reads_begin();
+    tracker.start();
     for (int dense = 24; dense < 32; dense++)
       issue_dense(2, dense);
     for (int dense = 32; dense < 48; dense++)
       if (dense < 38 || dense >= 40)
         issue_dense(3, dense);
     wait_idle();
-    reads_end("merge with a full table");
+    tracker.finish("merge with a full table");
 
     note("merge: two lines in one data-buffer set, read counts free");
     for (int pass = 0; pass < 3; pass++)
@@ -913,19 +844,18 @@ module porrima_tb;
     wait_flush();
     memory_settings(50, 20, 120, 1'b1);
     host_settings(70, 0, 1);
-    reads_cold();
-    reads_begin();
+    tracker.cold();
+    tracker.start();
     for (int i = 0; i < 32; i++)
       issue_dense(2, (13 * i) % 32);
     for (int i = 0; i < 16; i++)
       if ((5 * i) % 16 < 6 || (5 * i) % 16 >= 8)
         issue_dense(3, 32 + (5 * i) % 16);
     wait_idle();
-    reads_end("merge shuffled after flush");
+    tracker.finish("merge shuffled after flush");
   endtask
 
   task automatic run_errors();
-    bit [31:0] indices[16];
     bit [31:0] value;
     bit [39:0] start;
     note("errors: overlapping, wrapping, clamped and misaligned windows");
@@ -940,17 +870,12 @@ module porrima_tb;
     program_window(5, window(40'hff_ffff_fffd, 31'd6, 40'hff_ffff_fffe, 46'h3fff_ffff_ff00, 1'b0));
     program_window(2, window(40'h00_4000_0000, 31'h7fff_ffff, 40'hff_ffff_fff0, 46'h2000_0000_0000, 1'b0));
     wait_flush();
-    fill_pairs(1, 32);
-    fill_sliding(3, 48);
-    for (int dense = 0; dense < 6; dense++) begin
-      for (int k = 0; k < 16; k++)
-        indices[k] = (k % 2) ? 32'(64 + 16 * dense + k) : 32'(16 * (dense % 4) + k);
-      set_indices(5, dense, indices);
-    end
-    for (int k = 0; k < 16; k++)
-      indices[k] = (k < 8) ? 32'hffff_fff0 + 32'(k) : 32'(k);
-    set_indices(2, 0, indices);
-    set_indices(2, 64'h3fff_ffff, indices);
+    porrima_layout::fill_pairs(1, 32);
+    porrima_layout::fill_sliding(3, 48);
+    for (int dense = 0; dense < 6; dense++)
+      porrima_layout::set_wrapping(5, dense);
+    porrima_layout::set_far(2, 0);
+    porrima_layout::set_far(2, 64'h3fff_ffff);
 
     note("errors: LENGTH above 2^30 reads back clamped");
     cfg_check(register(2, 'h08));
@@ -959,7 +884,7 @@ module porrima_tb;
       fail($sformatf("LENGTH written 7fffffff reads %h, expected 40000000", value));
 
     note("errors: writes and lines outside every window, no memory traffic");
-    reads_begin();
+    tracker.start();
     issue(dense_addr(1, 3), 1'b1);
     issue(dense_addr(3, 20), 1'b1);
     issue({40'h00_0000_0010, 6'd0}, 1'b1);
@@ -972,11 +897,11 @@ module porrima_tb;
     issue({40'h00_8000_0000, 6'd0});
     issue({40'h00_3fff_ffff, 6'd0});
     wait_idle();
-    reads_end("errors without memory traffic");
+    tracker.finish("errors without memory traffic");
 
     note("errors: window ends, overlap and wrap");
-    reads_cold();
-    reads_begin();
+    tracker.cold();
+    tracker.start();
     issue_dense(1, 0);
     issue_dense(1, 31);
     issue({40'h00_0002_0021, 6'd0});
@@ -984,7 +909,7 @@ module porrima_tb;
     issue(dense_addr(1, 3), 1'b1);
     issue({40'h00_0002_0030, 6'd5});
     wait_idle();
-    reads_end("errors at window ends");
+    tracker.finish("errors at window ends");
     issue_dense(1, 16);
     issue({40'h00_0002_0020, 6'd0});
     issue({40'h00_0002_002f, 6'd0});
@@ -1022,12 +947,11 @@ module porrima_tb;
     if (value != 32'h5100_0004)
       fail($sformatf("4-byte window data base written 51000007 reads %h, expected 51000004", value));
     for (int dense = 0; dense < 8; dense++) begin
-      for (int k = 0; k < 16; k++)
-        indices[k] = slot_index(1'b1, dense + k / 4, (3 * k + dense) % 8);
-      set_indices(6, dense, indices);
-      for (int k = 0; k < 16; k++)
-        indices[k] = (dense == 7) ? 32'd5 : slot_index(1'b0, dense + k / 8, (3 * k + dense) % 16);
-      set_indices(7, dense, indices);
+      porrima_layout::set_groups(6, dense, dense, 4, 3, dense);
+      if (dense == 7)
+        porrima_layout::set_repeated(7, dense, 32'd5);
+      else
+        porrima_layout::set_groups(7, dense, dense, 8, 3, dense);
     end
     for (int dense = 0; dense < 8; dense++) begin
       issue_dense(6, dense);
@@ -1053,17 +977,13 @@ module porrima_tb;
 
   // Memory changes under a data read and an index read that the memory holds back
   task automatic stale_fill_case(input bit by_enable);
-    bit [31:0] indices[16];
     bit [31:0] status;
     longint start;
     porrima_window_t descriptor;
     descriptor = window(40'h00_0005_0000, 31'd16, 40'h00_00c0_0000, 46'h0000_6000_0000, 1'b1);
     program_window(4, descriptor);
-    for (int dense = 0; dense < 16; dense++) begin
-      for (int k = 0; k < 8; k++)
-        indices[k] = slot_index(1'b1, 2 * dense + k / 4, (3 * k + dense) % 8);
-      set_indices(4, dense, indices);
-    end
+    for (int dense = 0; dense < 16; dense++)
+      porrima_layout::set_groups(4, dense, 2 * dense, 4, 3, dense);
     wait_flush();
     memory_settings(100, 2, 6, 1'b0);
     issue_dense(4, 0);
@@ -1085,10 +1005,8 @@ module porrima_tb;
 
     memory.bump(40'(46'h0000_6000_0000 >> 6) + 40'd2, cycle);
     memory.bump(40'(46'h0000_6000_0000 >> 6) + 40'd3, cycle);
-    for (int k = 0; k < 8; k++)
-      indices[k] = slot_index(1'b1, 40 + k, (5 * k) % 8);
-    set_indices(4, 2, indices);
-    set_indices(4, 3, indices);
+    porrima_layout::set_groups(4, 2, 40, 1, 5, 0);
+    porrima_layout::set_groups(4, 3, 40, 1, 5, 0);
 
     if (by_enable) begin
       note("stale fill case: window re-enabled while the reads are held");
@@ -1112,18 +1030,14 @@ module porrima_tb;
 
   // Re-enable a window with a new index base while requests stream in, without polling
   task automatic new_index_base_case(input int w);
-    bit [31:0] indices[16];
     bit [39:0] old_base;
     bit [39:0] new_base;
     old_base = 40'h00_00d0_0000;
     new_base = 40'h00_00d8_0000;
     program_window(w, window(40'h00_0006_0000, 31'd8, old_base, 46'h0000_7000_0000, 1'b0));
-    fill_pairs(w, 8);
-    for (int dense = 0; dense < 8; dense++) begin
-      for (int k = 0; k < 16; k++)
-        indices[k] = slot_index(1'b0, 64 + 2 * dense + k / 8, (5 * k + dense) % 16);
-      write_indices(new_base + 40'(dense), 1'b0, 1'b0, indices);
-    end
+    porrima_layout::fill_pairs(w, 8);
+    for (int dense = 0; dense < 8; dense++)
+      porrima_layout::write_groups(new_base + 40'(dense), 1'b0, 1'b0, 64 + 2 * dense, 8, 5, dense);
     wait_flush();
     memory_settings(100, 2, 12, 1'b1);
     host_settings(100, 0, 2);
@@ -1299,7 +1213,7 @@ module porrima_tb;
     setup_pairs(0);
     setup_sliding(1);
     program_window(2, window(WIDE_START, 31'd32, WIDE_INDEX, WIDE_DATA, 1'b1));
-    fill_scattered(2, 0, 32, 160, 0);
+    porrima_layout::fill_scattered(2, 0, 32, 160);
     wait_flush();
     traffic_windows = '{0, 1, 2};
     axi_delay_max = 6;
@@ -1357,7 +1271,7 @@ module porrima_tb;
     note("core_reset: windows 0 and 2, traffic with slow memory");
     setup_pairs(0);
     program_window(2, window(WIDE_START, 31'd32, WIDE_INDEX, WIDE_DATA, 1'b1));
-    fill_scattered(2, 0, 32, 120, 0);
+    porrima_layout::fill_scattered(2, 0, 32, 120);
     wait_flush();
     traffic_windows = '{0, 2};
 
@@ -1455,7 +1369,7 @@ module porrima_tb;
       cfg_write(REG_COMMAND, 32'd1);
       idle_cycles(2);
       cfg_reset_assert(phase[0]);
-      idle_cycles(3);
+      wait_reset_hold();
       fork
         axi_write(REG_COMMAND, 32'd1, 4'h1, write_resp, write_answered, write_edge);
         axi_read(register(0, 'h1c), data, resp, answered, read_edge);
@@ -1466,7 +1380,7 @@ module porrima_tb;
         fail($sformatf("accesses held over the control reset taken at cycles %0d and %0d, expected %0d",
                        write_edge, read_edge, first_edge + 4));
       if (!answered || data != 32'd0 || resp != RESP_OKAY)
-        fail($sformatf("CONTROL read at the first taken after the reset: %h response %b", data, resp));
+        fail($sformatf("CONTROL read at the first edge after the reset: %h response %b", data, resp));
       wait_flush();
       check_walks(walks + 2, "flushes just before and just after a control reset");
     end
@@ -1476,13 +1390,18 @@ module porrima_tb;
       setup_pairs(0);
       setup_sliding(1);
       wait_flush();
+      for (int dense = 0; dense < 64; dense++) begin
+        issue_dense(0, dense);
+        issue_dense(1, dense);
+      end
+      wait_idle();
       read_walks(walks);
       random_traffic(240, 4);
       idle_cycles(20 + 17 * round);
       cfg_write(REG_COMMAND, 32'd1);
       idle_cycles(1 + round % 3);
       cfg_reset_assert(round % 2 == 0);
-      idle_cycles(2);
+      wait_reset_hold();
       fork
         axi_write(REG_COMMAND, 32'd1, 4'h1, write_resp, write_answered, write_edge);
         axi_read(register(1, 'h00), data, resp, answered, read_edge);
@@ -1493,8 +1412,7 @@ module porrima_tb;
         fail($sformatf("accesses held over the control reset taken at cycles %0d and %0d, expected %0d",
                        write_edge, read_edge, first_edge + 4));
       if (!answered || data != 32'd0)
-        fail($sformatf("HOST_START_LO of window 1 reads %h at the first taken after the reset, expected 0", data));
-      random_traffic(60, 0);
+        fail($sformatf("HOST_START_LO of window 1 reads %h at the first edge after the reset, expected 0", data));
       wait_idle();
       wait_flush();
       read_walks(after);
@@ -1504,6 +1422,13 @@ module porrima_tb;
       else
         note($sformatf("cfg_reset: %0d walks for the two flushes", after - walks));
     end
+
+    note("cfg_reset: windows enabled again after the resets");
+    setup_pairs(0);
+    setup_sliding(1);
+    wait_flush();
+    random_traffic(200, 4);
+    wait_idle();
   endtask
 
   function automatic longint cfg_release_edge_of(longint driven);
@@ -1534,17 +1459,10 @@ module porrima_tb;
     upper = random32();
     descriptor = window(start, 31'(length), {upper[7:0], random32()}, data_base, chance(40));
     program_window(w, descriptor);
-    fill_scattered(w, 0, length, 200, 0);
+    porrima_layout::fill_scattered(w, 0, length, 200);
     for (int dense = 0; dense < length; dense++)
       if (chance(5))
-        set_random_indices(w, dense);
-  endtask
-
-  task automatic set_random_indices(input int w, input int dense);
-    bit [31:0] indices[16];
-    for (int k = 0; k < 16; k++)
-      indices[k] = random32();
-    set_indices(w, dense, indices);
+        porrima_layout::set_random(w, dense);
   endtask
 
   // Memory changes, flushes and window changes beside the traffic
@@ -1561,7 +1479,7 @@ module porrima_tb;
           model.touches(dense_addr(w, dense), 1'b0, touch);
           foreach (touch.data_lines[i])
             memory.bump(touch.data_lines[i], cycle);
-          fill_scattered(w, dense, 1, 200, 0);
+          porrima_layout::fill_scattered(w, dense, 1, 200);
           cfg_write(REG_COMMAND, 32'd1);
         end
         1: begin
@@ -1623,20 +1541,9 @@ module porrima_tb;
     axi_delay_max = 0;
   endtask
 
-  // Three lines over two dense lines, the second sharing one with the first
-  task automatic fill_join_case(input int w, input int slot);
-    bit [31:0] indices[16];
-    for (int k = 0; k < 16; k++)
-      indices[k] = slot_index(1'b0, 3 * slot + k / 8, (3 * k + slot) % 16);
-    set_indices(w, 2 * slot, indices);
-    for (int k = 0; k < 16; k++)
-      indices[k] = slot_index(1'b0, 3 * slot + 1 + k / 8, (5 * k + slot) % 16);
-    set_indices(w, 2 * slot + 1, indices);
-  endtask
-
   task automatic run_review();
-    real rate;
     int slot;
+    int case_slot;
     note("review: a second lookup during a miss sends one read per line");
     setup_sliding(1);
     wait_flush();
@@ -1646,8 +1553,8 @@ module porrima_tb;
         cfg_write(REG_COMMAND, 32'd1);
         wait_flush();
       end
-      reads_cold();
-      reads_begin();
+      tracker.cold();
+      tracker.start();
       for (int dense = 0; dense < 32; dense++) begin
         issue_dense(1, dense);
         if (dense % 3 == 0)
@@ -1656,7 +1563,7 @@ module porrima_tb;
       for (int dense = 63; dense >= 32; dense--)
         issue_dense(1, dense);
       wait_idle();
-      reads_end($sformatf("review lookups during misses, memory delay %0d to %0d", mem_delay_min, mem_delay_max));
+      tracker.finish($sformatf("review lookups during misses, memory delay %0d to %0d", mem_delay_min, mem_delay_max));
     end
 
     note("review: a newly enabled window and index lines of its old base");
@@ -1664,7 +1571,7 @@ module porrima_tb;
 
     note("review: merge entries reused while slots wait on stalled elements");
     program_window(3, window(40'h00_0007_0000, 31'd48, 40'h00_00e0_0000, 46'h0000_7800_0000, 1'b0));
-    fill_scattered(3, 0, 48, 512, 0);
+    porrima_layout::fill_scattered(3, 0, 48, 512);
     wait_flush();
     memory_settings(70, 20, 100, 1'b1);
     host_settings(40, 0, 0);
@@ -1683,23 +1590,35 @@ module porrima_tb;
         if (slot % 32 == 0) begin
           cfg_write(REG_COMMAND, 32'd1);
           wait_flush();
-          reads_cold();
+          tracker.cold();
           slot = 0;
         end
-        fill_join_case(4, slot + 32 * ((delay * 3 + gap) / 32 % 2));
+        // Two dense lines over three lines, the second sharing one with the first
+        case_slot = slot + 32 * ((delay * 3 + gap) / 32 % 2);
+        porrima_layout::set_groups(4, 2 * case_slot, 3 * case_slot, 8, 3, case_slot);
+        porrima_layout::set_groups(4, 2 * case_slot + 1, 3 * case_slot + 1, 8, 5, case_slot);
         memory_settings(100, delay, delay, 1'b0);
-        reads_begin();
-        issue_dense(4, 2 * (slot + 32 * ((delay * 3 + gap) / 32 % 2)));
+        tracker.start();
+        issue_dense(4, 2 * case_slot);
         idle_cycles(gap);
-        issue_dense(4, 2 * (slot + 32 * ((delay * 3 + gap) / 32 % 2)) + 1);
+        issue_dense(4, 2 * case_slot + 1);
         wait_idle();
-        reads_end($sformatf("review fill against join, delay %0d gap %0d", delay, gap));
+        tracker.finish($sformatf("review fill against join, delay %0d gap %0d", delay, gap));
         slot++;
       end
   endtask
 
   // ---------------------------------------------------------------------------
   // Verdict
+
+  // Hand the verdict to the clocked process, and wait there for the end
+  bit stop_requested = 1'b0;
+
+  task automatic stop_run();
+    stop_requested = 1'b1;
+    forever
+      @(posedge core_clk);
+  endtask
 
   task automatic finish_run();
     $display("checked %0d responses (%0d with data, %0d errors), %0d memory reads, %0d cycles",
@@ -1718,6 +1637,8 @@ module porrima_tb;
   int watchdog_cycles = 400000;
 
   always @(posedge core_clk) begin
+    if (stop_requested)
+      finish_run();
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
@@ -1736,6 +1657,7 @@ module porrima_tb;
   initial begin
     memory = new();
     model = new(memory);
+    tracker = new(model);
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
     seed(seed_value);
@@ -1761,7 +1683,7 @@ module porrima_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
-    finish_run();
+    stop_run();
   end
 
 endmodule

@@ -85,9 +85,9 @@ module porrima_tb_checker (
   // Flag a payload that changed or a valid that fell before its transfer
   function automatic void check_held(bit held, logic valid, logic [1023:0] now, logic [1023:0] earlier, string name);
     if (held && !valid)
-      fail($sformatf("%s valid fell earlier its transfer", name));
+      fail($sformatf("%s valid fell before its transfer", name));
     else if (held && now !== earlier)
-      fail($sformatf("%s payload changed earlier its transfer", name));
+      fail($sformatf("%s payload changed before its transfer", name));
   endfunction
 
   always @(posedge core_clk) begin
@@ -160,7 +160,7 @@ module porrima_tb_checker (
 
     if (!cfg_settling) begin
       if ((cfg_awvalid && cfg_awready) != (cfg_wvalid && cfg_wready))
-        fail("write address and write data not accepted at one at");
+        fail("write address and write data not accepted at one edge");
       if ((cfg_awready === 1'b1 || cfg_wready === 1'b1) && !(cfg_awvalid && cfg_wvalid && writes_open == 0))
         fail("awready or wready high without both valids or with a write response pending");
       if (cfg_arready === 1'b1 && reads_open != 0)
