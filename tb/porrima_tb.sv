@@ -166,11 +166,11 @@ module porrima_tb;
         host_req_addr <= host_queue[0].addr;
         host_req_write <= host_queue[0].write;
         host_req_tag <= host_tag;
-        host_tag = host_tag + 10'd1;
+        host_tag = host_repeat_tags ? 10'(range(0, 3)) : host_tag + 10'd1;
         host_offered = 1'b1;
       end
     end
-    host_resp_ready <= chance(host_ready_percent);
+    host_resp_ready <= ports_live && chance(host_ready_percent);
   end
 
   // ---------------------------------------------------------------------------
@@ -632,6 +632,7 @@ module porrima_tb;
         stop_run();
       end
     end
+    ports_live = 1'b1;
     note($sformatf("reset walk done, host_req_ready high %0d cycles after release", cycle - core_high_at));
   endtask
 
@@ -1133,6 +1134,13 @@ module porrima_tb;
     idle_cycles(40);
     check_walks(walks, "COMMAND writes without a flush");
     cfg_write(REG_COMMAND, 32'd1);
+    cfg_read(REG_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS %h right after a flush write, FLUSH_BUSY must be 1", data));
+    idle_cycles(100);
+    cfg_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b11)
+      fail($sformatf("STATUS %h during the flush walk, FLUSH_BUSY and WALK must be 1", data));
     wait_flush();
     check_walks(walks + 1, "one flush");
     cfg_write(REG_COMMAND, 32'd1);
@@ -1522,6 +1530,7 @@ module porrima_tb;
     end
     wait_flush();
     axi_delay_max = 3;
+    host_repeat_tags = 1'b1;
     for (int phase = 0; phase < 6; phase++) begin
       host_settings(range(30, 100), 0, range(0, 3));
       memory_settings(range(30, 100), range(1, 10), range(10, 100), chance(80));
@@ -1603,8 +1612,10 @@ module porrima_tb;
         idle_cycles(gap);
         issue_dense(4, 2 * case_slot + 1);
         wait_idle();
-        tracker.finish($sformatf("review fill against join, delay %0d gap %0d", delay, gap));
+        tracker.finish($sformatf("review fill against join, delay %0d gap %0d", delay, gap), 1'b1);
         slot++;
+        if (gap == 2 && delay % 8 == 0)
+          note($sformatf("review: fill against join swept to memory delay %0d", delay));
       end
   endtask
 

@@ -107,7 +107,7 @@ module porrima_tb_memory (
     foreach (waiting[i])
       if (waiting[i].tag[7])
         mem_index_waiting++;
-    req_ready <= chance(mem_ready_percent);
+    req_ready <= ports_live && chance(mem_ready_percent);
   end
 
 endmodule

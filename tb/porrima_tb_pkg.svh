@@ -11,6 +11,12 @@ package porrima_tb_pkg;
   porrima_memory memory;
   porrima_model model;
 
+  // Ports hold their readies low until the first reset has acted
+  bit ports_live = 1'b0;
+
+  // host port settings
+  bit host_repeat_tags = 1'b0;
+
   // memory port settings
   int mem_delay_min = 4;
   int mem_delay_max = 24;
@@ -116,7 +122,7 @@ package porrima_tb_pkg;
       on = 1'b1;
     endfunction
 
-    function void finish(string phase);
+    function void finish(string phase, bit quiet = 1'b0);
       int wrong;
       bit [39:0] line;
       on = 1'b0;
@@ -142,8 +148,9 @@ package porrima_tb_pkg;
                              expected[line]));
           end
         end while (expected.next(line));
-      note($sformatf("%s: %0d memory reads, %0d lines expected once each, %0d wrong", phase, model.memory.total_reads,
-                     expected.size(), wrong));
+      if (!quiet || wrong != 0)
+        note($sformatf("%s: %0d memory reads, %0d lines expected once each, %0d wrong", phase, model.memory.total_reads,
+                       expected.size(), wrong));
     endfunction
 
   endclass
