@@ -79,6 +79,10 @@ package porrima_model_pkg;
     int         reads[bit [39:0]];
     int         total_reads;
 
+    function new();
+      total_reads = 0;
+    endfunction
+
     static function bit [55:0] key(bit [39:0] line, int version);
       return {line, version[15:0]};
     endfunction
@@ -193,6 +197,9 @@ package porrima_model_pkg;
       visible.push_back(0);
       reset_floor = 0;
       table_used = 0;
+      checked = 0;
+      checked_errors = 0;
+      checked_data = 0;
     endfunction
 
     // Table state that a compare after the given edge sees

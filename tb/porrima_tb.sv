@@ -1024,6 +1024,8 @@ module porrima_tb;
     cfg_read(REG_STATUS, status);
     if (status[0] !== 1'b1)
       fail($sformatf("STATUS %h while reads are still held, FLUSH_BUSY must be 1", status));
+    if (host_queue.size() != 0 || host_offered)
+      fail("requests written after the flush were not taken into the queue while the flush waited");
     mem_hold = 1'b0;
     wait_idle();
     wait_flush();
@@ -1177,7 +1179,9 @@ module porrima_tb;
     idle_cycles(200);
     read_walks(walks);
     cfg_write(REG_COMMAND, 32'd1);
-    idle_cycles(600);
+    idle_cycles(300);
+    cfg_write(REG_COMMAND, 32'd1);
+    idle_cycles(300);
     cfg_read(REG_STATUS, data);
     if (data[0] !== 1'b1)
       fail($sformatf("STATUS %h while responses are held back, FLUSH_BUSY must be 1", data));
@@ -1185,7 +1189,7 @@ module porrima_tb;
     host_settings(100, 0, 0);
     wait_idle();
     wait_flush();
-    check_walks(walks + 1, "flush after the responses were taken");
+    check_walks(walks + 1, "two flushes written before their walk started");
 
     note("config: flush with a data read and an index read outstanding");
     stale_fill_case(1'b0);

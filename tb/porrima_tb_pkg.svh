@@ -74,6 +74,8 @@ package porrima_tb_pkg;
 
     function new(porrima_model model);
       this.model = model;
+      on = 1'b0;
+      conflict = 1'b0;
     endfunction
 
     function void expect_read(bit [39:0] line);
