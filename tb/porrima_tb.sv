@@ -94,7 +94,6 @@ module porrima_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Host port
 
   typedef struct {
@@ -173,7 +172,6 @@ module porrima_tb;
     host_resp_ready <= ports_live && chance(host_ready_percent);
   end
 
-  // ---------------------------------------------------------------------------
   // Control port master
 
   int axi_delay_max = 0;
@@ -484,9 +482,13 @@ module porrima_tb;
   endfunction
 
   // Disable, write every field, then enable, which requests a flush
+  // The fields go in a random order, since the order is free to software
   task automatic program_window(input int w, input porrima_window_t descriptor);
     bit [31:0] values[9];
     int offsets[9];
+    int order[9];
+    int other;
+    int swap;
     offsets = '{'h1c, 'h00, 'h04, 'h08, 'h0c, 'h10, 'h14, 'h18, 'h1c};
     values = '{{30'd0, descriptor.elem8, 1'b0},
                descriptor.start[31:0],
@@ -498,14 +500,21 @@ module porrima_tb;
                {18'd0, descriptor.data_base[45:32]},
                {30'd0, descriptor.elem8, descriptor.enable}};
     for (int i = 0; i < 9; i++)
-      cfg_write(register(w, offsets[i]), values[i]);
+      order[i] = i;
+    for (int i = 1; i < 8; i++) begin
+      other = range(i, 7);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    for (int i = 0; i < 9; i++)
+      cfg_write(register(w, offsets[order[i]]), values[order[i]]);
   endtask
 
   task automatic disable_window(input int w);
     cfg_write(register(w, 'h1c), {30'd0, model.descriptors[w].elem8, 1'b0});
   endtask
 
-  // ---------------------------------------------------------------------------
   // Requests, index lines and memory read accounting
 
   function automatic bit [45:0] dense_addr(int w, longint dense);
@@ -559,7 +568,6 @@ module porrima_tb;
     mem_reorder = reorder;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Resets
 
   longint core_low_at = -1;
@@ -636,10 +644,7 @@ module porrima_tb;
     note($sformatf("reset walk done, host_req_ready high %0d cycles after release", cycle - core_high_at));
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Layouts
-
-  // Four windows that several runs share
+  // Windows that several runs share
   localparam bit [39:0] PAIRS_START = 40'h00_1234_5000;
   localparam bit [39:0] PAIRS_INDEX = 40'h00_0080_0000;
   localparam bit [45:0] PAIRS_DATA = 46'h0000_1000_0000;
@@ -660,7 +665,6 @@ module porrima_tb;
     porrima_layout::fill_sliding(w, 64);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
@@ -965,6 +969,23 @@ module porrima_tb;
     issue({start, 6'd0});
     issue({start + 40'd1, 6'd0});
     wait_idle();
+
+    note("errors: windows moved by one start register alone");
+    for (int move = 0; move < 4; move++) begin
+      disable_window(1);
+      if (move % 2 == 0)
+        cfg_write(register(1, 'h04), 32'(move / 2 + 1));
+      else
+        cfg_write(register(1, 'h00), 32'h0002_0000 + 32'(64 * move));
+      cfg_write(register(1, 'h1c), 32'd1);
+      start = model.descriptors[1].start;
+      issue({start, 6'd0});
+      issue({start + 40'd31, 6'd0});
+      issue({start + 40'd32, 6'd0});
+      issue({start - 40'd1, 6'd0});
+      issue({40'h00_0002_0000 + 40'd5, 6'd0});
+      wait_idle();
+    end
   endtask
 
   task automatic check_walks(input int expected, input string what);
@@ -1069,6 +1090,7 @@ module porrima_tb;
     bit answered;
     longint taken;
     bit [11:0] unmapped[8];
+    int enable_order[8];
 
     note("config: random writes with byte strobes to every window register, then read-back");
     axi_delay_max = 3;
@@ -1159,6 +1181,32 @@ module porrima_tb;
     wait_flush();
     check_walks(walks + 4, "writes to CONTROL of an enabled window");
     cfg_write(register(6, 'h1c), 32'd0);
+
+    note("config: every window enabled in turn, each enable one walk");
+    wait_flush();
+    read_walks(walks);
+    enable_order = '{2, 0, 3, 1, 6, 4, 7, 5};
+    for (int i = 0; i < 8; i++) begin
+      cfg_write(register(enable_order[i], 'h1c), 32'd1);
+      wait_flush();
+      check_walks(walks + i + 1, $sformatf("window %0d enabled", enable_order[i]));
+    end
+    for (int i = 0; i < 8; i += 2)
+      cfg_write(register(enable_order[i], 'h1c), 32'd0);
+    for (int i = 1; i < 8; i += 2) begin
+      cfg_write(register(enable_order[i], 'h1c), 32'd1);
+      idle_cycles(20);
+    end
+    wait_flush();
+    check_walks(walks + 8, "rewrites of enabled windows beside disabled ones");
+    for (int i = 0; i < 8; i += 2) begin
+      cfg_write(register(enable_order[i], 'h1c), 32'd3);
+      wait_flush();
+    end
+    check_walks(walks + 12, "windows enabled again one at a time");
+    for (int w = 0; w < 8; w++)
+      cfg_write(register(w, 'h1c), 32'd0);
+    wait_flush();
 
     note("config: reads and writes of one window overlapping");
     axi_delay_max = 2;
@@ -1594,6 +1642,14 @@ module porrima_tb;
     wait_idle();
     host_settings(100, 0, 0);
 
+    note("review: merge entries freed out of order under slow, reordered memory");
+    memory_settings(60, 1, 300, 1'b1);
+    host_settings(60, 0, 2);
+    for (int i = 0; i < 96; i++)
+      issue_dense(3, (7 * i + 5) % 48);
+    wait_idle();
+    host_settings(100, 0, 0);
+
     note("review: fills timed against lanes joining their entry");
     program_window(4, window(40'h00_0008_0000, 31'd128, 40'h00_00f0_0000, 46'h0000_7c00_0000, 1'b0));
     wait_flush();
@@ -1623,7 +1679,6 @@ module porrima_tb;
       end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Verdict
 
   // Hand the verdict to the clocked process, and wait there for the end
