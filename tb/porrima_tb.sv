@@ -970,14 +970,17 @@ module porrima_tb;
     issue({start + 40'd1, 6'd0});
     wait_idle();
 
+    // A window may be moved while enabled: its index lines stay tied to dense line numbers
     note("errors: windows moved by one start register alone");
-    for (int move = 0; move < 4; move++) begin
-      disable_window(1);
+    for (int move = 0; move < 8; move++) begin
+      if (move < 4)
+        disable_window(1);
       if (move % 2 == 0)
         cfg_write(register(1, 'h04), 32'(move / 2 + 1));
       else
         cfg_write(register(1, 'h00), 32'h0002_0000 + 32'(64 * move));
-      cfg_write(register(1, 'h1c), 32'd1);
+      if (move < 4)
+        cfg_write(register(1, 'h1c), 32'd1);
       start = model.descriptors[1].start;
       issue({start, 6'd0});
       issue({start + 40'd31, 6'd0});
