@@ -66,3 +66,11 @@ output_ns = [0.0, 0.625]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]",
+         "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]",
+         "mem_resp_tag[4]", "mem_resp_tag[5]", "mem_resp_tag[6]"]
+reason = "a host read names a whole 64-byte line, registers are whole 32-bit words, and memory tag bits 6 to 4 are always sent as zero and ignored on return (Porrima-SGE interface, Memory request tags)"
