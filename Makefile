@@ -1,6 +1,8 @@
 # Porrima-SGE build
 
 SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 CORES ?= 8
 SIGNOFF_CONFIG := signoff/porrima.toml
 
