@@ -16,6 +16,37 @@ proc net_driver {net} {
     return ""
 }
 
+# Take the buffers off the clock port nets
+# The tree builder buffers the 3 um net from each clock port to its mux in two levels, which adds about 40 ps to every sink.
+# The mux sits at the port, so the port drives it directly and the buffers are removed.
+foreach port {core_clk cfg_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set removed 0
+    while {1} {
+        set buffer ""
+        foreach pin [$port_net getITerms] {
+            if {[is_buffer [$pin getInst]]} {
+                set buffer [$pin getInst]
+                break
+            }
+        }
+        if {$buffer eq ""} {
+            break
+        }
+        set output_net [[$buffer findITerm Y] getNet]
+        foreach pin [$output_net getITerms] {
+            if {[$pin getInst] ne $buffer} {
+                $pin disconnect
+                $pin connect $port_net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        incr removed
+    }
+    puts "post_cts: $removed buffers taken off the $port port net"
+}
+
 # Find the leaf nets of the free core_clk tree
 # A leaf net drives flip-flop clock pins, and only buffers stand between it and the clock mux that the macros hung on.
 set root_name [lindex $::sram_clock_pins 0 1]
@@ -86,10 +117,9 @@ read_built_constraints
 
 # Balance cfg_clk against core_clk
 # The two are timed as one clock, so the earlier tree gets delay buffers at its root until the means agree within 10 ps.
+# The buffers go between the port and its mux, so they delay only the functional clock and leave scan_clk as it was.
 proc clock_root_net {port} {
-    set mux [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
-    set mux [[lindex $mux 0] getInst]
-    [$mux findITerm Y] getNet
+    [[ord::get_db_block] findBTerm $port] getNet
 }
 for {set step 0} {$step < 16} {incr step} {
     set core_mean [mean_clock_arrival core_clk slow]
@@ -102,7 +132,7 @@ for {set step 0} {$step < 16} {incr step} {
     set early [expr {$gap > 0 ? "cfg_clk" : "core_clk"}]
     set cell [expr {abs($gap) > 40.0 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
     set root [clock_root_net $early]
-    set mux [net_driver $root]
+    set mux [[lindex [$root getITerms] 0] getInst]
     insert_buffer -net [$root getName] -buffer_cell $cell -location [lmap c [$mux getLocation] {expr {$c / double($dbu)}}] \
         -buffer_name ${early}_balance -net_name ${early}_balance
     estimate_parasitics -placement
