@@ -27,3 +27,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export OR_SEED = 7
+
+# run
+export NUM_CORES = 6
