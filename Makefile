@@ -34,7 +34,7 @@ bench:
 
 # function checks of the sign-off
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # landing checks
 ci: function place eqcheck early check-floorplan check-floorplan-bad reset-sim reset-sim-bad
