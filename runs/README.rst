@@ -23,6 +23,7 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 4      GDS               +30.9     0         +7.0 ps   0         0      9,540 cells, 9,193 macros
 5      GDS               +44.6     0         +7.8 ps   0         0      not measured
 6      GDS               +24.0     0         +6.5 ps   0         0      9,554 cells, 9,193 macros
+7      GDS               +50.9     0         +6.7 ps   0         0      9,408 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -47,3 +48,5 @@ Records
   gates, and their fix (runs 3 and 4).
 - ``routing_2.rst``: hold from the reset inputs in shift mode, found by
   sign-off's timing checks, and its fix (runs 5 and 6).
+- ``clock_tree_1.rst``: the buffers on the clock port nets that held the
+  ``core_clk`` insertion delay over 350 ps, and their removal (run 7).
