@@ -11,11 +11,12 @@ module porrima_tb;
 
   localparam int LATENCY_GOAL = 16;
   localparam real RATE_GOAL = 2.0;
+  localparam int LANES = 8;
   localparam int AXI_TIMEOUT = 4000;
 
   // Ports
-  logic         core_clk = 1'b0;
-  logic         cfg_clk = 1'b0;
+  logic         core_clk_pin = 1'b0;
+  logic         cfg_clk_pin = 1'b0;
   logic         scan_clk = 1'b0;
   logic         core_rst_n = 1'b0;
   logic         cfg_rst_n = 1'b0;
@@ -62,7 +63,11 @@ module porrima_tb;
   wire  [31:0]  cfg_rdata;
   wire  [1:0]   cfg_rresp;
 
-  porrima dut (.*);
+  // Bench clocks, which drive the pins above or, in the scan-clock run, scan_clk
+  logic         core_clk = 1'b0;
+  logic         cfg_clk = 1'b0;
+
+  porrima dut (.core_clk(core_clk_pin), .cfg_clk(cfg_clk_pin), .*);
 
   porrima_tb_memory u_memory (
     .clk(core_clk),
@@ -80,17 +85,39 @@ module porrima_tb;
   porrima_tb_checker u_checker (.*);
 
   // Clocks from one time base, so that every cfg edge is a core edge
+  // The scan-clock run holds both functional pins low and toggles scan_clk instead. Both
+  // domains then share that clock, so the bench sees a cfg edge at every core edge.
   real period_ns = 1.25;
+  real scan_period_ns = 10.0;
+  bit scan_run = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("scan_period_ns=%f", scan_period_ns));
+    scan_run = $test$plusargs("test=scan_clock");
+    if (scan_run) begin
+      period_ns = scan_period_ns;
+      cfg_ratio = 1;
+    end
     forever begin
       #(period_ns / 2.0);
       cycle = cycle + 1;
       core_clk = 1'b1;
-      cfg_clk = ~cfg_clk;
+      cfg_clk = scan_run ? 1'b1 : ~cfg_clk;
+      if (scan_run) begin
+        scan_clk = 1'b1;
+      end else begin
+        core_clk_pin = 1'b1;
+        cfg_clk_pin = cfg_clk;
+      end
       #(period_ns / 2.0);
       core_clk = 1'b0;
+      if (scan_run) begin
+        cfg_clk = 1'b0;
+        scan_clk = 1'b0;
+      end else begin
+        core_clk_pin = 1'b0;
+      end
     end
   end
 
@@ -719,11 +746,12 @@ module porrima_tb;
   endtask
 
   // Back-to-back hits, timed from the first to the last response
-  task automatic measure_rate(input int w, input int passes, input int count, input bit twice, output real rate);
+  task automatic measure_rate(input int w, input int passes, input int count, input bit twice, output real rate,
+                              input int first = 0);
     rate_count = 0;
     rate_on = 1'b1;
     for (int pass = 0; pass < passes; pass++)
-      for (int dense = 0; dense < count; dense++) begin
+      for (int dense = first; dense < first + count; dense++) begin
         issue_dense(w, dense);
         if (twice)
           issue_dense(w, dense);
@@ -786,6 +814,47 @@ module porrima_tb;
         issue_dense(1, dense);
     wait_idle();
     tracker.finish("repeat mixed hits and misses");
+
+    rate_elem8_case();
+  endtask
+
+  // Planned cycles per dense line, max(ceil(E / LANES), n)
+  function automatic real planned_rate(int elements, int lines);
+    int groups;
+    groups = (elements + LANES - 1) / LANES;
+    return real'(groups > lines ? groups : lines);
+  endfunction
+
+  // All-hit 8-byte dense lines, first in one memory line each, then in two
+  task automatic rate_elem8_case();
+    real rate;
+    real goal;
+    note("repeat: window 2 with 8-byte elements, dense lines 0 to 63 in one memory line, 64 to 127 in two");
+    program_window(2, window(WIDE_START, 31'd128, WIDE_INDEX, WIDE_DATA, 1'b1));
+    for (int dense = 0; dense < 64; dense++)
+      porrima_layout::set_groups(2, dense, dense, 8, 3, dense);
+    for (int dense = 64; dense < 128; dense++)
+      porrima_layout::set_groups(2, dense, 2 * dense - 64, 4, 3, dense);
+    wait_flush();
+
+    tracker.cold();
+    tracker.start();
+    for (int dense = 0; dense < 128; dense++)
+      issue_dense(2, dense);
+    wait_idle();
+    tracker.finish("repeat 8-byte warm-up");
+
+    for (int lines = 1; lines <= 2; lines++) begin
+      note($sformatf("repeat: 8-byte dense lines in %0d memory line(s), all hits, back to back", lines));
+      goal = planned_rate(8, lines);
+      tracker.start();
+      measure_rate(2, 8, 64, 1'b0, rate, 64 * (lines - 1));
+      tracker.finish($sformatf("repeat 8-byte hits in %0d line(s)", lines));
+      $display("FIGURE elem8_%0d_line_cycles_per_line %0.3f", lines, rate);
+      if (rate > goal)
+        fail($sformatf("8-byte elements in %0d memory line(s): %0.3f cycles per line over %0d responses, planned %0.1f",
+                       lines, rate, rate_count, goal));
+    end
   endtask
 
   task automatic run_merge();
@@ -1682,6 +1751,35 @@ module porrima_tb;
       end
   endtask
 
+  // Both domains on scan_clk with scan shift off
+  // The resets of this run act through scan_clk, which test_mode gives to both synchronizers.
+  task automatic run_scan_clock();
+    note("scan_clock: test_mode 1, scan_en 0, core_clk and cfg_clk held low");
+    memory_settings(100, 2, 8, 1'b1);
+    program_window(0, window(PAIRS_START, 31'd16, PAIRS_INDEX, PAIRS_DATA, 1'b0));
+    porrima_layout::fill_pairs(0, 16);
+    for (int field = 0; field < 8; field++)
+      cfg_check(register(0, 4 * field));
+    wait_flush();
+    check_walks(2, "scan_clock after the window enable");
+
+    note("scan_clock: gathers, an error and repeats served on scan_clk");
+    tracker.cold();
+    tracker.start();
+    for (int dense = 0; dense < 16; dense++)
+      issue_dense(0, dense);
+    issue(dense_addr(0, 3), 1'b1);
+    wait_idle();
+    tracker.finish("scan_clock misses");
+    tracker.start();
+    for (int dense = 15; dense >= 0; dense--)
+      issue_dense(0, dense);
+    wait_idle();
+    tracker.finish("scan_clock hits");
+    cfg_check(REG_STATUS);
+    cfg_check(REG_WALKS);
+  endtask
+
   // Verdict
 
   // Hand the verdict to the clocked process, and wait there for the end
@@ -1736,7 +1834,9 @@ module porrima_tb;
     seed(seed_value);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    note($sformatf("run %s, core_clk period %0.3f ns", test_name, period_ns));
+    if (test_name == "scan_clock")
+      test_mode = 1'b1;
+    note($sformatf("run %s, %s period %0.3f ns", test_name, test_mode ? "scan_clk" : "core_clk", period_ns));
 
     start_up();
     check_walks(1, "after the first reset");
@@ -1753,6 +1853,7 @@ module porrima_tb;
       "cfg_reset": run_cfg_reset();
       "soak": run_soak(seed_value);
       "review": run_review();
+      "scan_clock": run_scan_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

@@ -141,9 +141,10 @@ module porrima_tb_checker (
       cfg_high_edge = cycle;
     end
 
-    // cfg edges are two core cycles apart
-    cfg_blocked = cfg_low_edge >= 0 && cycle >= cfg_low_edge + 4 && (cfg_pin_low || cycle <= cfg_high_edge + 2);
-    cfg_settling = cfg_low_edge < 0 || cfg_pin_low || cycle <= cfg_high_edge + 2;
+    // Edges k+2 to j+1 of the cfg clock, counted in core cycles
+    cfg_blocked = cfg_low_edge >= 0 && cycle >= cfg_low_edge + 2 * cfg_ratio &&
+                  (cfg_pin_low || cycle <= cfg_high_edge + cfg_ratio);
+    cfg_settling = cfg_low_edge < 0 || cfg_pin_low || cycle <= cfg_high_edge + cfg_ratio;
 
     if (cfg_blocked) begin
       if ((cfg_awvalid && cfg_awready) || (cfg_wvalid && cfg_wready))

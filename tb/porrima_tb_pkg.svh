@@ -11,6 +11,9 @@ package porrima_tb_pkg;
   porrima_memory memory;
   porrima_model model;
 
+  // Core cycles per cfg edge, 1 when scan_clk drives both domains
+  int cfg_ratio = 2;
+
   // Ports hold their readies low until the first reset has acted
   bit ports_live = 1'b0;
 
