@@ -1,7 +1,7 @@
 # Project checks on a layout database
 
-CHECK_DEF ?= build/flow/results/asap7/porrima/base/6_final.def
-START_DEF ?= $(dir $(CHECK_DEF))3_3_place_gp.def
+CHECK_DEF ?= build/layout/results/asap7/porrima/base/6_final.def
+START_DEF ?= build/flow/results/asap7/porrima/base/3_3_place_gp.def
 OFFSET_TABLE ?= signoff/offsets.csv
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_WORK := build/checks
