@@ -10,9 +10,9 @@ finding was fixed in the plan, and the specification carries the fix. A
 second reading of the revised plan found the three cases SR1 to SR3.
 
 Testbench runs are named by their ``+test=`` argument. The protocol models
-run with ``make model``. Layout checks are named by the run that will cover
-them. No test, model or layout run has been made yet, so each row still
-stands as planned.
+run with ``make model``. Layout checks are named by the layout run of the
+runs table that covers them. The status is that of the bench and model runs in
+the sign-off runs recorded in the runs table, and of layout run 7.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ stands as planned.
      - ``+test=repeat`` (one dense line twice back to back),
        ``+test=workload`` (sliding pattern), ``+test=merge`` (fill in the
        cycle a lane joins its entry), ``make model``
-     - not yet run
+     - passes (bench runs and ``make model``)
    * - DR2
      - With four slots held about 6 to 7 cycles each, more than one
        register added on long wires gives one line every 2.25 to 2.5
@@ -47,7 +47,7 @@ stands as planned.
      - ``+test=workload`` (hit cycles per line at most 2.0, sliding
        pattern included). The runs table records each register the
        floorplan adds.
-     - not yet run
+     - passes: 2.000 cycles per line, sliding pattern included; no register was added on long wires
    * - DR3
      - A data read is outstanding, software changes the line and writes a
        flush, the walk clears the set, and the old fill then lands with a
@@ -59,7 +59,7 @@ stands as planned.
        tags and resumes.
      - ``+test=config`` (flush and re-enable with a data read and an index
        read outstanding, memory changed before it answers)
-     - not yet run
+     - passes (``+test=config``)
    * - DR4
      - 8-byte elements with a data base ending in 0x4 and index 7 put an
        element across two words or two lines, which the word-select
@@ -69,7 +69,7 @@ stands as planned.
        as 0.
      - ``+test=config`` (descriptor written with low base bits set reads
        back aligned and gathers correctly)
-     - not yet run
+     - passes (``+test=errors``, ``+test=config``)
    * - DR5
      - A cfg reset clears the window table between the window compare and
        the descriptor snapshot. A request that matched gathers from base 0
@@ -78,7 +78,7 @@ stands as planned.
      - Compare and snapshot read the table in the same cycle.
      - ``+test=cfg_reset`` (cfg reset in mid-traffic at each core phase,
        every response checked)
-     - not yet run
+     - passes (``+test=cfg_reset``)
    * - DR6
      - A reset asserted asynchronously into synchronous-reset flip-flops
        lets a handshake complete at the reset edge and clears some window
@@ -90,7 +90,7 @@ stands as planned.
      - ``+test=core_reset``, ``+test=cfg_reset`` (each reset alone in
        mid-traffic, no handshake in reset, access in the first cycle
        after)
-     - not yet run
+     - passes (``+test=core_reset``, ``+test=cfg_reset``)
    * - DR7
      - The clock enters on the south edge. With the data macros at the far
        end of the tree and offsets of 120 ps either way, the latest sink
@@ -101,7 +101,7 @@ stands as planned.
        entry.
      - Clock-tree run: the project's insertion, skew and offset script on
        the routed database, with the offset table compared
-     - not yet run
+     - passes in layout run 7: 326.1 ps latest arrival, no late offset
    * - DR8
      - With a 512-bit register between the data macros and the crossbar,
        an early data-macro clock serves no path but costs setup on the
@@ -113,7 +113,7 @@ stands as planned.
        its path.
      - Offset table against the routed database, each row with its slack
        with and without the offset
-     - not yet run
+     - passes: no offset applied, offset check clean on layout run 7
    * - DR9
      - Flush events cross between the domains as toggles. A reset of one
        domain alone clears its half of the toggle pair and creates a
@@ -123,7 +123,7 @@ stands as planned.
        runs in reset too, so each flush is seen once.
      - ``+test=core_reset``, ``+test=cfg_reset`` (flush just before and
        after each reset, walks counted in WALKS)
-     - not yet run
+     - passes (walk counts in both reset runs)
    * - DR10
      - The IR analysis put feed points at an unstated pitch of the chip's
        M8 rails, so the 3% check could be run against any feed.
@@ -131,7 +131,7 @@ stands as planned.
      - One VDD and one VSS M8 rail every 20 um, stated in the integration
        notes.
      - Sign-off IR check with feed points at those crossings
-     - not yet run
+     - passes: sign-off ir check, see the runs table
    * - SR1
      - An entry misses and goes outstanding. A second lookup of the same
        entry, started in the cycle of the miss, also misses and sends a
@@ -142,7 +142,7 @@ stands as planned.
      - A compare of an entry that is already outstanding is cancelled and
        places nothing.
      - ``+test=review``, ``make model``
-     - not yet run
+     - passes (``+test=review``, ``make model``)
    * - SR2
      - A window is enabled with a new index base. A request reaches the
        window compare before the flush has taken hold and is served from
@@ -152,7 +152,7 @@ stands as planned.
        the pulse holds the compare in that cycle, before the core's flush
        state is set.
      - ``+test=review``
-     - not yet run
+     - passes (``+test=review``, ``+test=config``)
    * - SR3
      - Registers added on the crossbar path delay the data to the slots.
        By the time it arrives, its entry has been freed and reused, and a
@@ -162,7 +162,7 @@ stands as planned.
      - The served elements are chosen at the compare and carried as a
        mask with the data through any added register.
      - ``+test=review``, ``make model``
-     - not yet run
+     - passes (``+test=review``, ``make model``)
 
 The merge-table protocol models forced one more rule that the review had
 not raised, for a compare of an entry that the previous compare had freed. Its
