@@ -5,7 +5,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "cfg_clk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
@@ -26,7 +26,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=soak +seed=1",
-      "+test=review"
+      "+test=review",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",
