@@ -12,7 +12,7 @@ LAYOUT_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
     DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) FLOW_VARIANT=base
 LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
 
-.PHONY: cts route final eco handoff
+.PHONY: cts route final eco handoff routed-report
 
 # Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
@@ -49,7 +49,8 @@ route: cts
 final: route
 	$(call layout_stage,final,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_SCRIPTS),$(FINAL_GDS), \
 	    $(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-	    $(LAYOUT_MAKE) do-gds)
+	    $(LAYOUT_MAKE) do-gds && \
+	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl)
 
 # hand-off views: timing views from constraints without the driving cells, one corner a session
 handoff: final
@@ -64,3 +65,8 @@ handoff: final
 	    cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF)/porrima.spef && \
 	    cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF)/porrima.sdc && \
 	    cp constraints/porrima_func.sdc constraints/porrima_shift.sdc signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)
+
+# routed timing at both corners, from the final database and its parasitics
+routed-report:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl > $(LAYOUT_LOGS)/routed_report.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/routed_report.log; exit 1; }
+	cat $(LAYOUT_WORK)/reports/asap7/porrima/base/6_routed_timing.rpt

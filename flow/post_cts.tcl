@@ -47,6 +47,16 @@ foreach port {core_clk cfg_clk} {
     puts "post_cts: $removed buffers taken off the $port port net"
 }
 
+# Buffer each clock port once
+# Sign-off wants a buffer between every switching port and its logic, so one strong buffer stands at the mux.
+foreach port {core_clk cfg_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set mux [[lindex [$port_net getITerms] 0] getInst]
+    insert_buffer -net [$port_net getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+        -location [lmap c [$mux getLocation] {expr {$c / double($dbu)}}] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port_buffer
+}
+
 # Find the leaf nets of the free core_clk tree
 # A leaf net drives flip-flop clock pins, and only buffers stand between it and the clock mux that the macros hung on.
 set root_name [lindex $::sram_clock_pins 0 1]

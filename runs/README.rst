@@ -24,6 +24,7 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 5      GDS               +44.6     0         +7.8 ps   0         0      not measured
 6      GDS               +24.0     0         +6.5 ps   0         0      9,554 cells, 9,193 macros
 7      GDS               +50.9     0         +6.7 ps   0         0      9,408 cells, 9,193 macros
+8      GDS               +51.3     0         +8.9 ps   0         0      see below
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -50,3 +51,5 @@ Records
   sign-off's timing checks, and its fix (runs 5 and 6).
 - ``clock_tree_1.rst``: the buffers on the clock port nets that held the
   ``core_clk`` insertion delay over 350 ps, and their removal (run 7).
+- ``clock_port_buffer.rst``: the clock port that met its mux with no buffer,
+  found by the sign-off run on run 7, and the one buffer that run 8 adds.
