@@ -470,9 +470,10 @@ in the RTL until stitching.
 Floorplan
 ---------
 
-The outline below is provisional. It is derived from the planned cell count
-and becomes final when the first synthesis of the whole design fixes the
-cell area.
+The outline was derived first from the planned cell count, then fixed from
+the first synthesis of the whole design, and is frozen with the RTL at commit
+3b0b48a: the die is 149.040 um wide and 223.560 um tall, with the core 2.16 um
+inside it on every side.
 
 Sizes
 ~~~~~
@@ -532,14 +533,14 @@ hold the result.
      - Value
      - Run
    * - Standard-cell area
-     - not yet measured
-     -
+     - 7,083 um2 (flat netlist)
+     - First synthesis, runs table
    * - Cell count
-     - not yet measured
-     -
+     - 46,141 cells, 10,648 flip-flops
+     - First synthesis, runs table
    * - Die and core outline
-     - not yet fixed
-     -
+     - die 149.040 x 223.560 um, core 2.160 to 146.880 by 2.160 to 221.400 um
+     - Frozen with the RTL (commit 3b0b48a)
 
 Regions
 ~~~~~~~
