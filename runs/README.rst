@@ -53,3 +53,5 @@ Records
   ``core_clk`` insertion delay over 350 ps, and their removal (run 7).
 - ``clock_port_buffer.rst``: the clock port that met its mux with no buffer,
   found by the sign-off run on run 7, and the one buffer that run 8 adds.
+- ``signoff.rst``: the two whole sign-off runs, on layout runs 6 and 8, what
+  each check gave, and what had not finished.
