@@ -37,7 +37,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # landing checks
-ci: function place eqcheck early check-floorplan check-floorplan-bad reset-sim reset-sim-bad
+ci: function place equivalence early check-floorplan check-floorplan-bad reset-sim reset-sim-bad
 
 # feed points of the IR-drop check, from the final DEF
 power-sources:

@@ -17,7 +17,7 @@ FLOW_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base
 FLOW_SCRIPTS = tools/tools.mk flow/config.mk constraints/porrima_flow.sdc
 
-.PHONY: synth synth-units floorplan place place-timing early eqcheck check-floorplan check-floorplan-bad layout-picture
+.PHONY: synth synth-units floorplan place place-timing early equivalence check-floorplan check-floorplan-bad layout-picture
 
 # Run a stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command
@@ -81,8 +81,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
 
 # placed netlist against the RTL, with scan held off
-eqcheck: place
-	$(call staged,eqcheck,$(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh $(FLOW_SCRIPTS),$(FLOW_WORK)/equivalence/job.yaml, \
+equivalence: place
+	$(call staged,equivalence,$(PLACED_NETLIST) $(RTL_FILES) tools/equivalence.sh $(FLOW_SCRIPTS),$(FLOW_WORK)/equivalence/job.yaml, \
 	    $(EQUIVALENCE) $(FLOW_WORK)/equivalence $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES))
 
 # floorplan and scan targets on the placed layout
