@@ -18,8 +18,8 @@ The RTL is frozen at commit `3b0b48a`, and the outline with it: a die of
 that cells and macros fill 56% of the core at the start of placement. The
 design has been taken through scan insertion, clock tree, routing, fill and
 GDS on M1 to M7. Layout run 8 (commit `345d4c9`) is the current routed
-database. `make ci` passed on a clean checkout of commit `b9410e5` with an
-empty HOME, in 13 minutes.
+database. `make ci` passed on a clean checkout of commit `8c4ec8e` with an
+empty HOME, in 12 minutes.
 
 The design is **not signed off**: no single `signoff` run has yet ended in
 SIGNOFF PASS on the current database. The whole sign-off was started on
