@@ -44,10 +44,15 @@ power-sources:
 	python3 scripts/power_sources.py build/layout/results/asap7/porrima/base/6_final.def signoff/power_sources.toml
 
 # every stage from a clean checkout to GDS, then the sign-off and the project's own checks
+# The project's checks run even when the sign-off finds a miss; the target
+# then fails with the sign-off's status.
 signoff: final handoff
 	$(MAKE) power-sources
-	$(MAKE) signoff-run
-	$(MAKE) project-checks scan-simulation reset-sim
+	status=0; \
+	$(MAKE) signoff-run || status=$$?; \
+	$(MAKE) project-checks scan-simulation reset-sim || status=1; \
+	exit $$status
 
+# the whole sign-off, its figures recorded in runs/signoff.csv
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out build/signoff/porrima
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --record --out build/signoff/porrima
