@@ -44,9 +44,12 @@ The ``core_clk`` insertion delay from the pin to the registers is at most
 350 ps at SS, so that the four instances balance. The nominal arrival is
 planned near 250 ps, and scheduled late offsets on SRAM clock pins and
 merge-loop registers stay inside the 350 ps. The ``cfg_clk`` tree is
-balanced to the same insertion delay as ``core_clk``. The measured figures
-come from the routed database and are given with the hand-off. Until then
-use the 350 ps target for balancing.
+balanced to the same insertion delay as ``core_clk``. On the routed
+database the measured ``core_clk`` insertion delay at SS is given in the
+README's targets table with the layout run that gave it (331.4 ps on layout
+run 8), and no scheduled offset is applied. Balance the four instances to the
+measured figure of the database you receive, and to 350 ps before one
+exists.
 
 Port timing
 -----------
@@ -126,8 +129,10 @@ There are two modes. In functional mode ``test_mode`` and ``scan_en`` are
 0. In shift mode both are 1 and only ``scan_clk`` runs. The chains are of
 near equal length and none crosses between the two clock trees. To leave
 shift mode, set ``scan_en`` and ``test_mode`` to 0, start the functional
-clocks and assert both resets. The chain order and lengths are given with
-the hand-off once the chains are stitched.
+clocks and assert both resets. The chains are stitched by location after
+the first placement; their lengths (543 to 694 registers on layout run 8)
+are printed by the floorplan and scan check, and their order is in the
+routed netlist of the hand-off.
 
 Power
 -----
@@ -166,7 +171,7 @@ Hand-off views
      - Timing models written from the routed database with extracted
        parasitics, at SS 0.63 V 100 C and at FF
    * - Netlist
-     - Verilog of the routed database, with and without supply pins
+     - Verilog of the routed database, without supply pins
    * - SPEF
      - Parasitics extracted from the routed database
    * - SDC
@@ -177,8 +182,19 @@ Hand-off views
        offset, the path it serves and the reason
 
 The views are built from a clean checkout by the Makefile target
-``handoff`` (planned), which runs the flow to the routed database if needed
-and writes the views to ``build/handoff/``. GDS, netlists, SPEF and the
+``handoff``, which runs the flow to the routed database if needed and
+writes the views to ``build/handoff/``. Each Liberty view is written in a
+session that loads only its own corner, so that the fast view carries no
+slow-corner delays, and from constraints without the driving cell of the
+clock ports.
+
+The block is flat: it holds no partition of its own, so there is no
+hierarchy inside it to time across, and its sign-off times the whole routed
+netlist flat with its extracted parasitics. Timing across the chip's
+hierarchy, with the four instances, is the chip's analysis. The block's
+worst hold slack at FF is given in the README's targets table; keep in mind
+that flat timing at a top level can read hold inside a block a few
+picoseconds worse than the block's own analysis does. GDS, netlists, SPEF and the
 routed database are not committed. Which tool runs each step is listed in
 tools/README.rst. Until the design has passed ``signoff``, the README says
 so, and the views come from the best routed database.

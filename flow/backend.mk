@@ -12,7 +12,7 @@ LAYOUT_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
     DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) FLOW_VARIANT=base
 LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
 
-.PHONY: cts route final eco handoff routed-report
+.PHONY: cts route final handoff routed-report routed-picture
 
 # Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
@@ -70,3 +70,8 @@ handoff: final
 routed-report:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl > $(LAYOUT_LOGS)/routed_report.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/routed_report.log; exit 1; }
 	cat $(LAYOUT_WORK)/reports/asap7/porrima/base/6_routed_timing.rpt
+
+# the committed picture of the routed layout, drawn from the final DEF
+routed-picture: final
+	ROUTED_DEF=$(FINAL_DEF) PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit runs/routed_picture.tcl

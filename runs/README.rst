@@ -33,8 +33,9 @@ counted from detailed routing on, which this stage does not reach.
 Routed rows are taken on the final database with extracted parasitics, setup
 at SS and hold at FF, and you can repeat them with ``make final``. Their
 overflow is the hard overflow left after global routing, and their DRC count
-is the router's. The picture ``routed.png`` is drawn from run 7's final DEF by
-``routed_picture.tcl``.
+is the router's. The picture ``routed.png`` is drawn from run 9's final DEF by
+``routed_picture.tcl`` (``make routed-picture``), with the supply grid left
+out.
 
 Records
 -------

@@ -11,5 +11,5 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeram7_256x34} {
 read_def $::env(ROUTED_DEF)
 
 # Draw signal wires and macros, without the supply grid
-save_image -resolution 0.6 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
 puts "picture: $::env(PICTURE)"

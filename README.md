@@ -9,7 +9,7 @@ data line buffer and their tags), built from hand-written Verilog to GDS at
 800 MHz and signed off in modes `func` and `shift` at the SS and FF corners.
 The controller carries four instances, one per DDR5 channel pair.
 
-![Routed layout, run 7](runs/routed.png)
+![Routed layout, run 9](runs/routed.png)
 
 ## Status
 
