@@ -47,8 +47,9 @@ check-scan-shift:
 	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --map $(SCAN_WORK)/chains.txt --include $(SCAN_WORK)/scan_chains.svh
 	$(CHECK_MAKE) scan-simulation SCAN_RUN=$(SCAN_WORK) SCAN_NETLIST=$(SCAN_NETLIST)
 
-# simulate SCAN_NETLIST against the chain map in SCAN_RUN
+# simulate SCAN_NETLIST against the chain map in SCAN_RUN, both set by check-scan-shift
 scan-simulation:
+	@[ -n "$(SCAN_RUN)" ] && [ -n "$(SCAN_NETLIST)" ] || { echo "scan-simulation: SCAN_RUN and SCAN_NETLIST must be set (make check-scan-shift sets them)"; exit 1; }
 	python3 tests/scan/cell_variants.py $(SCAN_NETLIST) --models $(KIT_MODELS) --macros tb/macros/*.v --output $(SCAN_RUN)/cell_variants.v
 	@{ for model in $(KIT_MODELS)/asap7sc7p5t_*.v; do echo "-v $$model"; done; \
 	   echo $(SCAN_RUN)/cell_variants.v; ls tb/macros/*.v; echo $(SCAN_NETLIST); echo tests/scan/scan_shift_tb.sv; } > $(SCAN_RUN)/files.f
