@@ -11,8 +11,9 @@ second reading of the revised plan found the three cases SR1 to SR3.
 
 Testbench runs are named by their ``+test=`` argument. The protocol models
 run with ``make model``. Layout checks are named by the layout run of the
-runs table that covers them. The status is that of the bench and model runs in
-the sign-off runs recorded in the runs table, and of layout run 7.
+runs table that covers them. The status of a bench run or a layout
+check is that of sign-off run 3 on layout run 9 (see Sign-off runs), and
+that of a model run is from ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +102,7 @@ the sign-off runs recorded in the runs table, and of layout run 7.
        entry.
      - Clock-tree run: the project's insertion, skew and offset script on
        the routed database, with the offset table compared
-     - passes in layout run 7: 326.1 ps latest arrival, no late offset
+     - passes in layout run 9: 331.4 ps latest arrival, no late offset
    * - DR8
      - With a 512-bit register between the data macros and the crossbar,
        an early data-macro clock serves no path but costs setup on the
@@ -113,7 +114,7 @@ the sign-off runs recorded in the runs table, and of layout run 7.
        its path.
      - Offset table against the routed database, each row with its slack
        with and without the offset
-     - passes: no offset applied, offset check clean on layout run 7
+     - passes: no offset applied, offset check clean on layout run 9
    * - DR9
      - Flush events cross between the domains as toggles. A reset of one
        domain alone clears its half of the toggle pair and creates a
@@ -131,7 +132,8 @@ the sign-off runs recorded in the runs table, and of layout run 7.
      - One VDD and one VSS M8 rail every 20 um, stated in the integration
        notes.
      - Sign-off IR check with feed points at those crossings
-     - passes: sign-off ir check, see the runs table
+     - passes: sign-off ir check, 2.64% on VDD and 2.78% on VSS in sign-off
+       run 3
    * - SR1
      - An entry misses and goes outstanding. A second lookup of the same
        entry, started in the cycle of the miss, also misses and sends a

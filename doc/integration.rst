@@ -47,7 +47,7 @@ merge-loop registers stay inside the 350 ps. The ``cfg_clk`` tree is
 balanced to the same insertion delay as ``core_clk``. On the routed
 database the measured ``core_clk`` insertion delay at SS is given in the
 README's targets table with the layout run that gave it (331.4 ps on layout
-run 8), and no scheduled offset is applied. Balance the four instances to the
+run 9), and no scheduled offset is applied. Balance the four instances to the
 measured figure of the database you receive, and to 350 ps before one
 exists.
 
@@ -130,7 +130,7 @@ There are two modes. In functional mode ``test_mode`` and ``scan_en`` are
 near equal length and none crosses between the two clock trees. To leave
 shift mode, set ``scan_en`` and ``test_mode`` to 0, start the functional
 clocks and assert both resets. The chains are stitched by location after
-the first placement; their lengths (543 to 694 registers on layout run 8)
+the first placement; their lengths (543 to 696 registers on layout run 9)
 are printed by the floorplan and scan check, and their order is in the
 routed netlist of the hand-off.
 
@@ -185,16 +185,18 @@ The views are built from a clean checkout by the Makefile target
 ``handoff``, which runs the flow to the routed database if needed and
 writes the views to ``build/handoff/``. Each Liberty view is written in a
 session that loads only its own corner, so that the fast view carries no
-slow-corner delays, and from constraints without the driving cell of the
-clock ports.
+slow-corner delays, and from constraints without the ports' driving
+cells.
 
 The block is flat: it holds no partition of its own, so there is no
 hierarchy inside it to time across, and its sign-off times the whole routed
 netlist flat with its extracted parasitics. Timing across the chip's
 hierarchy, with the four instances, is the chip's analysis. The block's
-worst hold slack at FF is given in the README's targets table; keep in mind
-that flat timing at a top level can read hold inside a block a few
-picoseconds worse than the block's own analysis does. GDS, netlists, SPEF and the
-routed database are not committed. Which tool runs each step is listed in
-tools/README.rst. Until the design has passed ``signoff``, the README says
-so, and the views come from the best routed database.
+worst hold slack at FF is +8.4 ps in sign-off run 3. Note that flat timing
+at a top level can read hold inside a block a few picoseconds worse than
+the block's own analysis does.
+
+GDS, netlists, SPEF and the routed database are not committed. Which tool
+runs each step is listed in tools/README.rst. The views come from layout
+run 9, the database that sign-off run 3 passed, and ``make handoff`` on
+the same commit rebuilds them.

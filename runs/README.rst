@@ -25,6 +25,7 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 6      GDS               +24.0     0         +6.5 ps   0         0      9,554 cells, 9,193 macros
 7      GDS               +50.9     0         +6.7 ps   0         0      9,408 cells, 9,193 macros
 8      GDS               +51.3     0         +8.9 ps   0         0      see below
+9      GDS               +51.3     0         +8.9 ps   0         0      9,519 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -54,5 +55,11 @@ Records
   ``core_clk`` insertion delay over 350 ps, and their removal (run 7).
 - ``clock_port_buffer.rst``: the clock port that met its mux with no buffer,
   found by the sign-off run on run 7, and the one buffer that run 8 adds.
-- ``signoff.rst``: the two whole sign-off runs, on layout runs 6 and 8, what
-  each check gave, and what had not finished.
+- ``signoff.rst``: the three whole sign-off runs, on layout runs 6, 8 and 9,
+  what each check gave, and the SIGNOFF PASS of run 3 on layout run 9.
+- ``signoff.csv``: the figures of sign-off run 3, written by ``signoff
+  --record`` (``make signoff-run``).
+
+Run 9 is run 8 rebuilt from a clean checkout of commit ``52ce237`` by ``make
+signoff``, with no change to the RTL or the layout scripts, and it gave the
+same figures.

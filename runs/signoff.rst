@@ -2,14 +2,14 @@ Sign-off runs
 =============
 
 The whole sign-off (``make signoff-run``, every check of ``signoff`` in modes
-``func`` and ``shift`` at SS, TT and FF) was started twice in this round. Both
-runs passed every check that finished. In both, the timing audit behind the
-checks ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` was still running
-when the round closed: it takes about two seconds a port on the 512-bit data
-ports, about 90 minutes a mode. The checks ``goals`` and ``record`` come after
-it, so ``runs/signoff.csv`` is not written yet. The design is therefore not
-signed off. The landing checks run ``sdc``, ``constrained`` and
-``exceptions`` on the placed layout with ideal clocks, and those pass.
+``func`` and ``shift`` at SS, TT and FF) has run three times. Sign-off run 3,
+on layout run 9, ended in SIGNOFF PASS, and its figures are in
+``runs/signoff.csv``, which ``signoff --record`` wrote. Runs 1 and 2 passed
+every check that finished, but were stopped while the timing audit behind
+the checks ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` was still
+running. That audit takes about two seconds a port on the 512-bit data ports,
+and in run 3 it took about 2 hours 24 minutes of the run's 2 hours 43
+minutes, with the two modes side by side.
 
 Sign-off run 1
 --------------
@@ -109,3 +109,83 @@ A scripting mistake started a second copy of run 2 into the same folder two
 seconds earlier. That copy failed within 70 seconds when run 2 emptied the
 folder, and its lines are left at the end of run 2's log. The figures above
 are the surviving run's.
+
+Sign-off run 3
+--------------
+
+Layout run 9, which rebuilt run 8 from a clean checkout of commit
+``52ce237`` with ``make signoff``. Synthesis, placement, clock tree, routing,
+final database and hand-off views took 6 minutes on 8 threads, and gave run
+8's figures again. The first clone stood where the lock could not be
+compared, so the same commit was cloned again beside the lock, with its
+build folder pointing at the first clone's results. There ``make signoff``
+reran no stage (every input hash matched) and ran the sign-off and the
+project's checks.
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          22 of 22 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS porrima: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults``
+have nothing to judge here (no ECO freeze, no antenna rules in the kit, no
+rebuilt view, no hardened block, no listed fault), and ``record`` only
+writes the figures.
+
+=========================================  =============
+Figure                                     Run 3 (run 9)
+=========================================  =============
+Worst setup, func, SS                      +64.0 ps
+Worst setup, shift, SS                     +3,777 ps
+Worst hold, func and shift, FF             +8.4 ps
+Port skew, core_clk and cfg_clk, SS        18.1 ps, 20.5 ps
+Clock slew, worst                          30.8 ps
+IR drop, VDD and VSS                       2.64%, 2.78%
+Coverage, lines and branches               100% (484), 100% (263)
+Mutants caught, all and control            29 of 30, all
+Power, workload run                        54.7 mW (46.6 mW macros)
+Router violations, DRC outside stock       none, none
+=========================================  =============
+
+The mutant survivor is the same as in run 2, with the same reasoning. The
+power and IR figures rest on the specification's power figure for each SRAM
+and on typical-only SRAM timing views, so they are estimates. The DRC deck
+ran on 69 of the 345 windows, as in run 2.
+
+The project's checks then passed on the same database (``make
+project-checks``: outline, clock tree, offsets, hold share, Vt share and the
+scan shift through all 16 chains of 543 to 696 flip-flops), and
+``make project-checks-bad`` saw each of them fail on its bad input. The
+four-state reset check passed. ``make signoff`` itself ended in an error
+after the project's checks, because it also called the scan simulation
+without the chain map that ``project-checks`` gives it. That call was
+redundant and wrote one file outside the project, which was deleted, and
+the call is removed. The reset check was then run alone with ``make
+reset-sim`` on the same clone.
