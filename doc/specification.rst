@@ -818,7 +818,9 @@ registered at the pin.
 
 Setup is signed off at SS, 0.63 V, 100 C with OCV, and hold at SS and FF.
 The reset pins are synchronized in the block and carry a bound to the first
-synchronizer stage instead of a hold check.
+synchronizer stage instead of a hold check. The block is flat, so it is
+timed as one netlist with its extracted parasitics, and timing across a
+hierarchy does not apply to it.
 
 Other targets
 -------------
