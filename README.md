@@ -16,8 +16,11 @@ The controller carries four instances, one per DDR5 channel pair.
 The design is **signed off**. Sign-off run 3 ended in SIGNOFF PASS on layout
 run 9, which `make signoff` rebuilt from a clean checkout of commit
 `52ce237`, and the project's own checks passed on the same database
-(`runs/signoff.rst`). `signoff/pending` and `tb/pending` hold no row. The
-run's figures are in `runs/signoff.csv`.
+(`runs/signoff.rst`). No item is pending, so there is no `signoff/pending`
+or `tb/pending`. The run's figures are in `runs/signoff.csv`. In that run
+`make signoff` ended in an error after the project's checks had passed, on a
+redundant second call of the scan simulation, which is now removed. The
+reset check was then run on its own and passed.
 
 The RTL is frozen at commit `3b0b48a`, and the outline with it: a die of
 149.040 by 223.560 um (1 wide by 1.5 tall), sized from the first synthesis so
