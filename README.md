@@ -32,7 +32,7 @@ Figures on the SRAM paths, power and IR drop rest on the kit's typical-only
 fakeram timing views and on the specification's power figure for each
 macro, so they are estimates. No offset is applied in the clock tree,
 because setup is met without one (`doc/offsets.rst`). `make ci` passed on a
-clean checkout of commit `c36f365` with an empty HOME, in 11 minutes.
+clean checkout of commit `c36f365` with an empty HOME, in 13 minutes.
 
 ## Targets and measured results
 
