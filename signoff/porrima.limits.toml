@@ -81,3 +81,8 @@ max = 16
 [[goal]]
 figure = "bench_hit_cycles_per_line"
 max = 2.0
+
+# outline fixed at RTL freeze: 149.040 um wide by 223.560 um tall, from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33319.4
