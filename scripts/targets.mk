@@ -100,3 +100,50 @@ project-checks-bad:
 	@cp $(SCAN_WORK)/scan_chains.svh $(BAD_WORK)/scan/scan_chains.svh
 	$(call expect_failure,scan-simulation,SCAN_NETLIST=$(BAD_WORK)/scan/porrima_broken.v SCAN_RUN=$(BAD_WORK)/scan,scan_simulation,SCAN SHIFT FAIL)
 	@echo "project-checks-bad: PASS, every check fails on its bad input"
+
+# Path groups and the SRAM what-if on a routed layout folder
+TIMING_LAYOUT ?= build/layout
+TIMING_THREADS ?= 3
+PATH_GROUPS_WORK ?= build/path_groups
+SRAM_WHATIF_WORK ?= build/sram_whatif
+SRAM_SLEW ?= 20
+SRAM_LOAD ?= 2
+TIMING_OWN_LINES := ^(path_groups|sram_whatif|timing_groups|FAIL)
+
+.PHONY: path-groups path-groups-bad sram-whatif
+
+# Run a script in one corner's session on TIMING_LAYOUT: $(1) script, $(2) corner, $(3) report folder, $(4) log name,
+# $(5) further variables for the script
+define timing_session
+	@set -o pipefail; \
+	TIMING_SDC=$(CURDIR)/constraints/porrima_func.sdc TIMING_REPORTS=$(abspath $(3)) $(5) \
+	$(LAYOUT_MAKE) WORK_HOME=$(abspath $(TIMING_LAYOUT)) NUM_CORES=$(TIMING_THREADS) CORNERS=$(2) \
+	    RUN_LOG_NAME_STEM=$(4) run RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl 2>&1 \
+	    | tee $(3)/$(4).log | grep --line-buffered -E '$(TIMING_OWN_LINES)' \
+	    || { tail -5 $(3)/$(4).log; echo "$(4): FAILED, log in $(3)/$(4).log"; exit 1; }
+endef
+
+path-groups:
+	@mkdir -p $(PATH_GROUPS_WORK) && rm -f $(PATH_GROUPS_WORK)/path_groups*
+	$(call timing_session,path_groups,slow,$(PATH_GROUPS_WORK),path_groups_slow,PATH_GROUPS_EXTRA=$(PATH_GROUPS_EXTRA))
+	$(call timing_session,path_groups,fast,$(PATH_GROUPS_WORK),path_groups_fast,PATH_GROUPS_EXTRA=$(PATH_GROUPS_EXTRA))
+	@cat $(PATH_GROUPS_WORK)/path_groups.txt
+
+sram-whatif:
+	@mkdir -p $(SRAM_WHATIF_WORK) && rm -f $(SRAM_WHATIF_WORK)/sram_whatif* $(SRAM_WHATIF_WORK)/ratio*
+	@set -o pipefail; python3 scripts/sram_ratio.py --slew $(SRAM_SLEW) --load $(SRAM_LOAD) \
+	    --output $(SRAM_WHATIF_WORK)/ratio.txt | tee $(SRAM_WHATIF_WORK)/ratio.log
+	$(call timing_session,sram_whatif,slow,$(SRAM_WHATIF_WORK),sram_whatif,SRAM_RATIO=$(abspath $(SRAM_WHATIF_WORK))/ratio.txt)
+	@cat $(SRAM_WHATIF_WORK)/sram_whatif.txt
+
+# The path groups must fail without a database, without parasitics and on a group that matches nothing.
+PATH_GROUPS_BAD = $(BAD_WORK)/path_groups
+path-groups-bad:
+	@rm -rf $(PATH_GROUPS_BAD) && mkdir -p $(PATH_GROUPS_BAD)/no_database/results/asap7/porrima/base \
+	    $(PATH_GROUPS_BAD)/no_parasitics/results/asap7/porrima/base
+	@ln -s $(abspath $(TIMING_LAYOUT))/results/asap7/porrima/base/6_final.odb \
+	    $(PATH_GROUPS_BAD)/no_parasitics/results/asap7/porrima/base/6_final.odb
+	$(call expect_failure,path-groups,TIMING_LAYOUT=$(PATH_GROUPS_BAD)/no_database PATH_GROUPS_WORK=$(PATH_GROUPS_BAD)/database,path_groups_database,^FAIL routed database missing)
+	$(call expect_failure,path-groups,TIMING_LAYOUT=$(PATH_GROUPS_BAD)/no_parasitics PATH_GROUPS_WORK=$(PATH_GROUPS_BAD)/parasitics,path_groups_parasitics,^FAIL parasitics missing)
+	$(call expect_failure,path-groups,PATH_GROUPS_EXTRA=$(CURDIR)/tests/cases/path_groups_empty.tcl PATH_GROUPS_WORK=$(PATH_GROUPS_BAD)/empty,path_groups_empty,^FAIL .* matches nothing)
+	@echo "path-groups-bad: PASS, the path groups fail on each bad input"
