@@ -17,13 +17,14 @@ foreach master $sram_masters {
     read_lef $platform/lef/$master.lef
 }
 
-# slow-corner timing views, cells first so that the SDC's units are theirs
+# timing views of one corner, SS unless timing_corner names FF, cells first so that the SDC's units are theirs
 if {[info exists with_timing] && $with_timing} {
+    set corner [expr {[info exists timing_corner] ? $timing_corner : "SS"}]
     foreach vt {RVT LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
         }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
     }
     foreach master $sram_masters {
         read_liberty $platform/lib/NLDM/$master.lib

@@ -9,7 +9,7 @@ CHECK_LAYOUT = openroad -threads 1 -no_init -no_splash -exit
 CHECK_NAMES := outline clock-tree offsets hold-share vt-share scan-shift
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: project-checks project-checks-bad scan-simulation $(addprefix check-,$(CHECK_NAMES))
+.PHONY: project-checks project-checks-bad scan-simulation offset-hold-cost $(addprefix check-,$(CHECK_NAMES))
 
 # Run one layout check, keep its log and show its own lines: $(1) script, $(2) log
 define layout_check
@@ -34,6 +34,10 @@ check-hold-share:
 
 check-vt-share:
 	$(call layout_check,check_vt_share,$(CHECK_WORK)/vt_share.log)
+
+# hold buffers charged to each row of the offset table
+offset-hold-cost:
+	$(call layout_check,offset_hold_cost,$(CHECK_WORK)/offset_hold_cost.log)
 
 # scan shift through every chain of the layout's netlist
 SCAN_WORK = $(CHECK_WORK)/scan
