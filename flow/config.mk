@@ -25,6 +25,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 # floorplan: 56% utilization, 1 wide by 1.5 tall (scripts/die_size.tcl)
 export DIE_AREA = 0 0 149.040 223.560
 export CORE_AREA = 2.160 2.160 146.880 221.400
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/clock_cells.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

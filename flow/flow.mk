@@ -50,9 +50,9 @@ synth-units:
 	    $(SYNTHESIS) $(SYNTH_DIR)/units/unused.v $(SYNTH_DIR)/units $(SYNTH_DIR)/units/stages units -- $(RTL_FILES) \
 	    > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; })
 
-# floorplan: scan swap, macros, taps and grid
+# floorplan: clock cells kept, scan swap, macros, taps and grid
 floorplan: synth
-	$(call staged,floorplan,$(SYNTH_NETLIST) flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb, \
+	$(call staged,floorplan,$(SYNTH_NETLIST) flow/clock_cells.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb, \
 	    mkdir -p $(FLOW_RESULTS) && \
 	    cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	    cp constraints/porrima_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \

@@ -7,6 +7,22 @@ module porrima_clock_mux (
   output clk
 );
 
-  assign clk = test_mode ? scan_clk : functional_clk;
+  // Select with fixed kit cells
+  // A behavioural select was left to synthesis, which put an arbitrary complex gate on each clock.
+  // test_mode is static while the clocks run, so the inverter stays off the clock path and the AND-OR cell can't glitch.
+  wire functional_mode;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1(test_mode),
+    .A2(scan_clk),
+    .B1(functional_mode),
+    .B2(functional_clk),
+    .Y(clk)
+  );
 
 endmodule

@@ -7,13 +7,15 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
 threads=${BENCH_THREADS:-3}
 period=${BENCH_PERIOD_NS:-1.25}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=("$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit_models/asap7sc7p5t_AO_RVT_TT_201020.v" \
+  "$kit_models/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 
 # Design sources, or another set given for a trial
 if [ -n "${BENCH_RTL:-}" ]; then
   design=($BENCH_RTL)
 else
-  design=(rtl/*.v tb/macros/*.v "$cells")
+  design=(rtl/*.v tb/macros/*.v "${cells[@]}")
 fi
 
 # Run list, or the runs named on the command line
