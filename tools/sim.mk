@@ -2,7 +2,9 @@
 
 POPPY ?= poppy
 POPPY_THREADS ?= 4
-KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 .PHONY: reset-sim reset-sim-bad
 
@@ -10,7 +12,7 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 reset-sim:
 	@mkdir -p build/xcheck
 	@ls rtl/*.v tb/macros/*.v > build/xcheck/files.f
-	@echo "-v $(KIT_CELL_MODELS)" >> build/xcheck/files.f
+	@for model in $(KIT_CELL_MODELS); do echo "-v $$model"; done >> build/xcheck/files.f
 	@echo tests/xcheck/porrima_reset_xcheck_tb.sv >> build/xcheck/files.f
 	$(POPPY) sim -f build/xcheck/files.f --top porrima_reset_xcheck_tb --threads $(POPPY_THREADS) -nospecify --seed 1 \
 	    > build/xcheck/reset_sim.log 2>&1; status=$$?; tail -5 build/xcheck/reset_sim.log; \
@@ -22,7 +24,7 @@ reset-sim-bad:
 	@cp -r rtl build/xcheck/bad/rtl
 	@patch -s -d build/xcheck/bad -p1 < tests/cases/reset_xcheck_bad.patch
 	@ls build/xcheck/bad/rtl/*.v tb/macros/*.v > build/xcheck/bad/files.f
-	@echo "-v $(KIT_CELL_MODELS)" >> build/xcheck/bad/files.f
+	@for model in $(KIT_CELL_MODELS); do echo "-v $$model"; done >> build/xcheck/bad/files.f
 	@echo tests/xcheck/porrima_reset_xcheck_tb.sv >> build/xcheck/bad/files.f
 	@if $(POPPY) sim -f build/xcheck/bad/files.f --top porrima_reset_xcheck_tb --threads $(POPPY_THREADS) -nospecify --seed 1 \
 	    > build/xcheck/bad/reset_sim.log 2>&1 && grep -q "RESET XCHECK PASS" build/xcheck/bad/reset_sim.log; then \
