@@ -35,16 +35,26 @@ foreach port {core_clk cfg_clk} {
         }
         set output_net [[$buffer findITerm Y] getNet]
         foreach pin [$output_net getITerms] {
-            if {[$pin getInst] ne $buffer} {
+            set load [$pin getInst]
+            if {$load ne $buffer} {
+                # The mux cell is kept from repair, which also bars moving its pins, so its mark is lifted for the move alone.
+                set kept [$load isDoNotTouch]
+                $load setDoNotTouch 0
                 $pin disconnect
                 $pin connect $port_net
+                $load setDoNotTouch $kept
             }
         }
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output_net
         incr removed
     }
-    puts "post_cts: $removed buffers taken off the $port port net"
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+        error "post_cts: the $port port net drives [llength $loads] pins, not its mux alone"
+    }
+    set mux [[lindex $loads 0] getInst]
+    puts "post_cts: $removed buffers taken off the $port port net, which drives [$mux getName] ([[$mux getMaster] getName])"
 }
 
 # Buffer each clock port once
