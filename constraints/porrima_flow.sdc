@@ -19,6 +19,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # test_mode stays free here, so the muxes pass both, and the two sets can never clock one register together.
 set_clock_groups -physically_exclusive -group [get_clocks {core_clk cfg_clk}] -group [get_clocks scan_clk]
 
+# Skip timing from test_mode, which changes only while every clock is stopped.
+# The layout timer takes each clock mux's AND-OR cell as a clock gate, and would hold test_mode through half a scan_clk period.
+set_false_path -from [get_ports test_mode]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
