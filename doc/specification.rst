@@ -385,9 +385,13 @@ to a core flop therefore has one core period.
 
 Each clock port enters a clock mux that selects ``scan_clk`` when
 ``test_mode`` = 1, so each tree has its own mux. The mux is one
-``AO22x2_ASAP7_75t_R`` cell, whose functional term is enabled by an
-``INVx1_ASAP7_75t_R`` on ``test_mode``. The layout flow marks both cells
-dont_touch, so every netlist has the same cell on each clock. Because
+``AO22x2_ASAP7_75t_SL`` cell, whose functional term is enabled by an
+``INVx1_ASAP7_75t_R`` on ``test_mode``. The SLVT flavour is used on the
+clock because it is about 18 ps faster at SS than the RVT cell, and the
+insertion delay has little room. The layout flow marks both cells
+dont_touch, so every netlist has the same cell on each clock. The kit's
+Verilog models are RVT only, so the simulations wrap the SLVT cell around
+its RVT twin, which has the same function. Because
 ``test_mode`` is static while the clocks run, the cell can't glitch. Clock
 gates are ``ICGx1_ASAP7_75t_R`` cells with SE tied to ``scan_en``, on the
 request queue entries, descriptors, merge entries, assembly slots, index line

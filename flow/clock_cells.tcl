@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 
 # Check the clock mux cells
 set clock_cells {
-    u_core_clock_mux.u_select AO22x2_ASAP7_75t_R
+    u_core_clock_mux.u_select AO22x2_ASAP7_75t_SL
     u_core_clock_mux.u_select_inverter INVx1_ASAP7_75t_R
-    u_cfg_clock_mux.u_select AO22x2_ASAP7_75t_R
+    u_cfg_clock_mux.u_select AO22x2_ASAP7_75t_SL
     u_cfg_clock_mux.u_select_inverter INVx1_ASAP7_75t_R
 }
 dict for {name cell} $clock_cells {

@@ -17,7 +17,7 @@ module porrima_clock_mux (
     .Y(functional_mode)
   );
 
-  AO22x2_ASAP7_75t_R u_select (
+  AO22x2_ASAP7_75t_SL u_select (
     .A1(test_mode),
     .A2(scan_clk),
     .B1(functional_mode),

@@ -11,6 +11,13 @@ kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells=("$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit_models/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$kit_models/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 
+# Write SLVT and LVT shells over the kit's RVT models for the cells that the RTL instantiates
+mkdir -p "$build"
+cat rtl/*.v > "$build/rtl_cells.v"
+python3 tests/scan/cell_variants.py "$build/rtl_cells.v" --models "$kit_models" --macros tb/macros/*.v \
+  --output "$build/cell_variants.v" || exit 1
+cells+=("$build/cell_variants.v")
+
 # Design sources, or another set given for a trial
 if [ -n "${BENCH_RTL:-}" ]; then
   design=($BENCH_RTL)
