@@ -13,6 +13,10 @@ reset-sim:
 	@mkdir -p build/xcheck
 	@ls rtl/*.v tb/macros/*.v > build/xcheck/files.f
 	@for model in $(KIT_CELL_MODELS); do echo "-v $$model"; done >> build/xcheck/files.f
+	@cat rtl/*.v > build/xcheck/rtl_cells.v
+	@python3 tests/scan/cell_variants.py build/xcheck/rtl_cells.v --models $(KIT_MODEL_DIR) --macros tb/macros/*.v \
+	    --output build/xcheck/cell_variants.v
+	@echo build/xcheck/cell_variants.v >> build/xcheck/files.f
 	@echo tests/xcheck/porrima_reset_xcheck_tb.sv >> build/xcheck/files.f
 	$(POPPY) sim -f build/xcheck/files.f --top porrima_reset_xcheck_tb --threads $(POPPY_THREADS) -nospecify --seed 1 \
 	    > build/xcheck/reset_sim.log 2>&1; status=$$?; tail -5 build/xcheck/reset_sim.log; \
@@ -25,6 +29,10 @@ reset-sim-bad:
 	@patch -s -d build/xcheck/bad -p1 < tests/cases/reset_xcheck_bad.patch
 	@ls build/xcheck/bad/rtl/*.v tb/macros/*.v > build/xcheck/bad/files.f
 	@for model in $(KIT_CELL_MODELS); do echo "-v $$model"; done >> build/xcheck/bad/files.f
+	@cat build/xcheck/bad/rtl/*.v > build/xcheck/bad/rtl_cells.v
+	@python3 tests/scan/cell_variants.py build/xcheck/bad/rtl_cells.v --models $(KIT_MODEL_DIR) --macros tb/macros/*.v \
+	    --output build/xcheck/bad/cell_variants.v
+	@echo build/xcheck/bad/cell_variants.v >> build/xcheck/bad/files.f
 	@echo tests/xcheck/porrima_reset_xcheck_tb.sv >> build/xcheck/bad/files.f
 	@if $(POPPY) sim -f build/xcheck/bad/files.f --top porrima_reset_xcheck_tb --threads $(POPPY_THREADS) -nospecify --seed 1 \
 	    > build/xcheck/bad/reset_sim.log 2>&1 && grep -q "RESET XCHECK PASS" build/xcheck/bad/reset_sim.log; then \
