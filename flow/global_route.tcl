@@ -5,8 +5,11 @@
 create_ndr -name clock_trunk -width *2 -spacing *2
 set block [ord::get_db_block]
 set trunks 0
-foreach port {core_clk cfg_clk} {
-    set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+foreach mux_name {u_core_clock_mux.u_select u_cfg_clock_mux.u_select} {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+        error "global_route: no clock mux $mux_name"
+    }
     set pending [list [[$mux findITerm Y] getNet]]
     while {[llength $pending]} {
         set net [lindex $pending 0]
