@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
                     lappend members $load
                     lappend next $load
                 } else {
-                    lappend ends "[$load getName]/[[$pin getMTerm] getName]"
+                    lappend ends "[string map {\\ {}} [$load getName]]/[[$pin getMTerm] getName]"
                 }
             }
         }
