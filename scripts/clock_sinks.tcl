@@ -3,6 +3,7 @@
 package require csv
 
 set with_timing 1
+set timing_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set clock_names [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : {core_clk cfg_clk}}]

@@ -9,7 +9,7 @@ CHECK_LAYOUT = openroad -threads 1 -no_init -no_splash -exit
 CHECK_NAMES := outline clock-tree offsets hold-share vt-share scan-shift
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: project-checks project-checks-bad scan-simulation offset-hold-cost $(addprefix check-,$(CHECK_NAMES))
+.PHONY: project-checks project-checks-bad scan-simulation offset-hold-cost clock-arrivals $(addprefix check-,$(CHECK_NAMES))
 
 # Run one layout check, keep its log and show its own lines: $(1) script, $(2) log
 define layout_check
@@ -34,6 +34,15 @@ check-hold-share:
 
 check-vt-share:
 	$(call layout_check,check_vt_share,$(CHECK_WORK)/vt_share.log)
+
+# clock arrivals at SS and FF for the integration notes
+clock-arrivals:
+	@for corner in SS FF; do \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) OFFSET_TABLE=$(OFFSET_TABLE) \
+	        $(CHECK_LAYOUT) scripts/report_clock_arrivals.tcl > $(CHECK_WORK)/clock_arrivals_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECK_WORK)/clock_arrivals_$$corner.log; exit 1; }; \
+	    grep -A2 "^ARRIVAL" $(CHECK_WORK)/clock_arrivals_$$corner.log; \
+	done
 
 # hold buffers charged to each row of the offset table
 offset-hold-cost:
