@@ -175,6 +175,24 @@ puts "post_cts: reset inputs padded"
 # Apply the scheduled offsets
 source $::env(DESIGN_DIR)/offsets.tcl
 
+# Keep the port buffers from repair
+# Timing repair can fold a port's buffer into the gate that it feeds (cfg_wdata[0] met an AND2 directly), and sign-off wants a buffer at every switching port.
+set kept_port_buffers 0
+foreach port [$block getBTerms] {
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        continue
+    }
+    foreach pin [$port_net getITerms] {
+        set inst [$pin getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+            incr kept_port_buffers
+        }
+    }
+}
+puts "post_cts: $kept_port_buffers port buffers kept from repair"
+
 # Repair with the tree
 estimate_parasitics -placement
 repair_design_helper
