@@ -175,23 +175,33 @@ puts "post_cts: reset inputs padded"
 # Apply the scheduled offsets
 source $::env(DESIGN_DIR)/offsets.tcl
 
-# Keep the port buffers from repair
-# Timing repair can fold a port's buffer into the gate that it feeds (cfg_wdata[0] met an AND2 directly), and sign-off wants a buffer at every switching port.
-set kept_port_buffers 0
+# Give every port a buffer of its own and keep its net from repair
+# Placement repair can leave a port net driving logic (cfg_wdata[0] met an inverter pair that repaired its long wire), and sign-off wants a buffer at every switching port.
+# A buffer goes at the port wherever its net meets anything else, and each port net is kept from later repair, which would put logic on it again.
+set port_buffers_added 0
+set kept_port_nets 0
 foreach port [$block getBTerms] {
     set port_net [$port getNet]
-    if {$port_net eq "NULL"} {
+    if {$port_net eq "NULL" || ![llength [$port_net getITerms]]} {
         continue
     }
+    set unbuffered 0
     foreach pin [$port_net getITerms] {
-        set inst [$pin getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-            set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
-            incr kept_port_buffers
+        if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            set unbuffered 1
         }
     }
+    if {$unbuffered} {
+        set box [$port getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -net [string map {\\ {}} [$port_net getName]] -buffer_cell BUFx4f_ASAP7_75t_R -location $location \
+            -buffer_name port_buffer -net_name port_buffer
+        incr port_buffers_added
+    }
+    set_dont_touch [get_nets [string map {\\ {}} [$port_net getName]]]
+    incr kept_port_nets
 }
-puts "post_cts: $kept_port_buffers port buffers kept from repair"
+puts "post_cts: $port_buffers_added port buffers added, $kept_port_nets port nets kept from repair"
 
 # Repair with the tree
 estimate_parasitics -placement
