@@ -182,7 +182,7 @@ set port_buffers_added 0
 set kept_port_nets 0
 foreach port [$block getBTerms] {
     set port_net [$port getNet]
-    if {$port_net eq "NULL" || ![llength [$port_net getITerms]]} {
+    if {[$port getSigType] in {POWER GROUND} || $port_net eq "NULL" || ![llength [$port_net getITerms]]} {
         continue
     }
     set unbuffered 0
