@@ -52,19 +52,33 @@ final: route
 	    $(LAYOUT_MAKE) do-gds && \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl)
 
-# hand-off views: timing views from constraints without the driving cells, one corner a session
+# hand-off views: constraints that stand alone, then timing views and abstract, one mode and corner a session
+# The shift views are written too, because the chip times its scan chains through the four copies on
+# scan_clk, and the functional views hold scan_clk at 0 and so carry no arc to it.
+HANDOFF_WORK := $(LAYOUT_WORK)/handoff
+FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+HANDOFF_INPUTS = $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl constraints/porrima_func.sdc constraints/porrima_shift.sdc \
+    /opt/signoff/sdc.tcl scripts/handoff_constraints.sh scripts/clock_arrival.tcl scripts/corner_views.tcl scripts/write_handoff_sdc.tcl \
+    signoff/offsets.csv doc/offsets.rst $(LAYOUT_SCRIPTS)
+HANDOFF_VIEWS = porrima_func_slow.lib porrima_func_fast.lib porrima_shift_slow.lib porrima_shift_fast.lib porrima.lef
+
+# One view session in the background: $(1) mode, $(2) corner
+view_session = $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl NUM_CORES=1 VIEW_MODE=$(1) CORNERS=$(2) \
+    RUN_LOG_NAME_STEM=views_$(1)_$(2) > /dev/null 2>&1 &
+
 handoff: final
-	$(call layout_stage,handoff,$(FINAL_GDS) $(FINAL_DEF) flow/views.tcl signoff/offsets.csv doc/offsets.rst $(LAYOUT_SCRIPTS),$(HANDOFF)/porrima.gds, \
-	    grep -v "^set_driving_cell" $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/6_views.sdc && \
-	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=slow && \
-	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=fast && \
-	    mkdir -p $(HANDOFF) && \
+	$(call layout_stage,handoff,$(HANDOFF_INPUTS),$(HANDOFF)/porrima.gds, \
+	    rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
+	    scripts/handoff_constraints.sh $(FINAL_DEF) $(FINAL_SPEF) $(HANDOFF_WORK) $(HANDOFF) && \
+	    for mode in func shift; do grep -v "^set_driving_cell" $(HANDOFF)/porrima_$$mode.sdc > $(LAYOUT_RESULTS)/6_views_$$mode.sdc; done && \
+	    rm -f $(addprefix $(LAYOUT_RESULTS)/,$(HANDOFF_VIEWS)) && \
+	    { $(call view_session,func,slow) $(call view_session,func,fast) \
+	      $(call view_session,shift,slow) $(call view_session,shift,fast) wait; } && \
+	    ls -l $(addprefix $(LAYOUT_RESULTS)/,$(HANDOFF_VIEWS)) && cp $(addprefix $(LAYOUT_RESULTS)/,$(HANDOFF_VIEWS)) $(HANDOFF)/ && \
 	    cp $(FINAL_GDS) $(HANDOFF)/porrima.gds && \
-	    cp $(LAYOUT_RESULTS)/porrima.lef $(LAYOUT_RESULTS)/porrima_slow.lib $(LAYOUT_RESULTS)/porrima_fast.lib $(HANDOFF)/ && \
 	    cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF)/porrima.v && \
-	    cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF)/porrima.spef && \
-	    cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF)/porrima.sdc && \
-	    cp constraints/porrima_func.sdc constraints/porrima_shift.sdc signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)
+	    cp $(FINAL_SPEF) $(HANDOFF)/porrima.spef && \
+	    cp signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)
 
 # routed timing at both corners, from the final database and its parasitics
 routed-report:

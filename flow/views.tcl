@@ -1,7 +1,8 @@
-# Porrima timing view and abstract, one corner a session
+# Porrima timing views and abstract, one mode and corner a session
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_views.sdc
+set mode $::env(VIEW_MODE)
+load_design 6_final.odb 6_views_$mode.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
@@ -10,11 +11,12 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this session's one corner
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model $::env(RESULTS_DIR)/porrima_$corner.lib
-puts "views: porrima_$corner.lib written"
+set view porrima_${mode}_$corner
+write_timing_model -library_name $view $::env(RESULTS_DIR)/$view.lib
+puts "views: $view.lib written"
 
-# Write the abstract once, from the slow session
-if {$corner eq "slow"} {
+# Write the abstract once, from the functional slow session
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/porrima.lef
     puts "views: porrima.lef written"
 }
