@@ -12,7 +12,7 @@ LAYOUT_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
     DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) FLOW_VARIANT=base
 LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
 
-.PHONY: cts route final handoff routed-report routed-picture
+.PHONY: cts route final handoff handoff-check handoff-check-bad routed-report routed-picture
 
 # Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
@@ -79,6 +79,24 @@ handoff: final
 	    cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF)/porrima.v && \
 	    cp $(FINAL_SPEF) $(HANDOFF)/porrima.spef && \
 	    cp signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)
+
+# hand-off views against the netlist, the floorplan and the routed DEF
+HANDOFF_CHECK = tclsh scripts/check_handoff.tcl
+HANDOFF_BAD = $(BAD_WORK)/handoff
+
+handoff-check:
+	$(HANDOFF_CHECK) $(HANDOFF) $(FINAL_DEF)
+
+# The check must fail on copies of the hand-off with one port taken out of a Liberty view or of the abstract.
+handoff-check-bad:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef
+	@for view in liberty lef; do ln -s $(CURDIR)/$(HANDOFF)/* $(HANDOFF_BAD)/$$view/; done
+	@rm $(HANDOFF_BAD)/liberty/porrima_func_slow.lib $(HANDOFF_BAD)/lef/porrima.lef
+	tclsh tests/cases/handoff_drop_port.tcl liberty $(HANDOFF)/porrima_func_slow.lib $(HANDOFF_BAD)/liberty/porrima_func_slow.lib host_req_valid
+	tclsh tests/cases/handoff_drop_port.tcl lef $(HANDOFF)/porrima.lef $(HANDOFF_BAD)/lef/porrima.lef mem_resp_valid
+	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/liberty,handoff_liberty,^FAIL porrima_func_slow.lib: no pin host_req_valid)
+	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/lef,handoff_lef,^FAIL porrima.lef: no pin mem_resp_valid)
+	@echo "handoff-check-bad: PASS, the check fails on both bad views"
 
 # routed timing at both corners, from the final database and its parasitics
 routed-report:
