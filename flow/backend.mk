@@ -12,7 +12,7 @@ LAYOUT_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
     DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) FLOW_VARIANT=base
 LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
 
-.PHONY: cts route final handoff handoff-check handoff-check-bad routed-report routed-picture
+.PHONY: cts route final handoff handoff-check handoff-check-bad handoff-readback routed-report routed-picture
 
 # Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
@@ -97,6 +97,18 @@ handoff-check-bad:
 	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/liberty,handoff_liberty,^FAIL porrima_func_slow.lib: no pin host_req_valid)
 	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/lef,handoff_lef,^FAIL porrima.lef: no pin mem_resp_valid)
 	@echo "handoff-check-bad: PASS, the check fails on both bad views"
+
+# hand-off constraints read back on the hand-off netlist, one mode and corner a session
+READBACK_WORK = $(LAYOUT_WORK)/handoff/readback
+handoff-readback:
+	@mkdir -p $(READBACK_WORK)
+	@for mode in func shift; do for corner in SS FF; do \
+	    READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF=$(HANDOFF) \
+	        sta -no_init -threads 1 -exit scripts/read_back_sdc.tcl > $(READBACK_WORK)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@grep -h "^readback: .* worst" $(READBACK_WORK)/*.log
+	@[ $$(cat $(READBACK_WORK)/*.log | grep -c "^readback: .* worst") -eq 8 ] \
+	    || { echo "handoff-readback: FAIL, a session did not finish, logs in $(READBACK_WORK)"; exit 1; }
 
 # routed timing at both corners, from the final database and its parasitics
 routed-report:
