@@ -12,7 +12,7 @@ LAYOUT_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
     DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) FLOW_VARIANT=base
 LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
 
-.PHONY: cts route final handoff routed-report routed-picture
+.PHONY: cts route final handoff handoff-check handoff-check-bad handoff-readback routed-report routed-picture
 
 # Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
@@ -52,19 +52,63 @@ final: route
 	    $(LAYOUT_MAKE) do-gds && \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl)
 
-# hand-off views: timing views from constraints without the driving cells, one corner a session
+# hand-off views: constraints that stand alone, then timing views and abstract, one mode and corner a session
+# The shift views are written too, because the chip times its scan chains through the four copies on
+# scan_clk, and the functional views hold scan_clk at 0 and so carry no arc to it.
+HANDOFF_WORK := $(LAYOUT_WORK)/handoff
+FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+HANDOFF_INPUTS = $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl constraints/porrima_func.sdc constraints/porrima_shift.sdc \
+    /opt/signoff/sdc.tcl scripts/handoff_constraints.sh scripts/clock_arrival.tcl scripts/corner_views.tcl scripts/write_handoff_sdc.tcl \
+    signoff/offsets.csv doc/offsets.rst $(LAYOUT_SCRIPTS)
+HANDOFF_VIEWS = porrima_func_slow.lib porrima_func_fast.lib porrima_shift_slow.lib porrima_shift_fast.lib porrima.lef
+
+# One view session in the background: $(1) mode, $(2) corner
+view_session = $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl NUM_CORES=1 VIEW_MODE=$(1) CORNERS=$(2) \
+    RUN_LOG_NAME_STEM=views_$(1)_$(2) > /dev/null 2>&1 &
+
 handoff: final
-	$(call layout_stage,handoff,$(FINAL_GDS) $(FINAL_DEF) flow/views.tcl signoff/offsets.csv doc/offsets.rst $(LAYOUT_SCRIPTS),$(HANDOFF)/porrima.gds, \
-	    grep -v "^set_driving_cell" $(LAYOUT_RESULTS)/6_final.sdc > $(LAYOUT_RESULTS)/6_views.sdc && \
-	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=slow && \
-	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=fast && \
-	    mkdir -p $(HANDOFF) && \
+	$(call layout_stage,handoff,$(HANDOFF_INPUTS),$(HANDOFF)/porrima.gds, \
+	    rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
+	    scripts/handoff_constraints.sh $(FINAL_DEF) $(FINAL_SPEF) $(HANDOFF_WORK) $(HANDOFF) && \
+	    for mode in func shift; do grep -v "^set_driving_cell" $(HANDOFF)/porrima_$$mode.sdc > $(LAYOUT_RESULTS)/6_views_$$mode.sdc; done && \
+	    rm -f $(addprefix $(LAYOUT_RESULTS)/,$(HANDOFF_VIEWS)) && \
+	    { $(call view_session,func,slow) $(call view_session,func,fast) \
+	      $(call view_session,shift,slow) $(call view_session,shift,fast) wait; } && \
+	    ls -l $(addprefix $(LAYOUT_RESULTS)/,$(HANDOFF_VIEWS)) && cp $(addprefix $(LAYOUT_RESULTS)/,$(HANDOFF_VIEWS)) $(HANDOFF)/ && \
 	    cp $(FINAL_GDS) $(HANDOFF)/porrima.gds && \
-	    cp $(LAYOUT_RESULTS)/porrima.lef $(LAYOUT_RESULTS)/porrima_slow.lib $(LAYOUT_RESULTS)/porrima_fast.lib $(HANDOFF)/ && \
 	    cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF)/porrima.v && \
-	    cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF)/porrima.spef && \
-	    cp $(LAYOUT_RESULTS)/6_final.sdc $(HANDOFF)/porrima.sdc && \
-	    cp constraints/porrima_func.sdc constraints/porrima_shift.sdc signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)
+	    cp $(FINAL_SPEF) $(HANDOFF)/porrima.spef && \
+	    cp signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)
+
+# hand-off views against the netlist, the floorplan and the routed DEF
+HANDOFF_CHECK = tclsh scripts/check_handoff.tcl
+HANDOFF_BAD = $(BAD_WORK)/handoff
+
+handoff-check:
+	$(HANDOFF_CHECK) $(HANDOFF) $(FINAL_DEF)
+
+# The check must fail on copies of the hand-off with one port taken out of a Liberty view or of the abstract.
+handoff-check-bad:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef
+	@for view in liberty lef; do ln -s $(CURDIR)/$(HANDOFF)/* $(HANDOFF_BAD)/$$view/; done
+	@rm $(HANDOFF_BAD)/liberty/porrima_func_slow.lib $(HANDOFF_BAD)/lef/porrima.lef
+	tclsh tests/cases/handoff_drop_port.tcl liberty $(HANDOFF)/porrima_func_slow.lib $(HANDOFF_BAD)/liberty/porrima_func_slow.lib host_req_valid
+	tclsh tests/cases/handoff_drop_port.tcl lef $(HANDOFF)/porrima.lef $(HANDOFF_BAD)/lef/porrima.lef mem_resp_valid
+	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/liberty,handoff_liberty,^FAIL porrima_func_slow.lib: no pin host_req_valid)
+	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/lef,handoff_lef,^FAIL porrima.lef: no pin mem_resp_valid)
+	@echo "handoff-check-bad: PASS, the check fails on both bad views"
+
+# hand-off constraints read back on the hand-off netlist, one mode and corner a session
+READBACK_WORK = $(LAYOUT_WORK)/handoff/readback
+handoff-readback:
+	@mkdir -p $(READBACK_WORK)
+	@for mode in func shift; do for corner in SS FF; do \
+	    READBACK_MODE=$$mode READBACK_CORNER=$$corner HANDOFF=$(HANDOFF) \
+	        sta -no_init -threads 1 -exit scripts/read_back_sdc.tcl > $(READBACK_WORK)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@grep -h "^readback: .* worst" $(READBACK_WORK)/*.log
+	@[ $$(cat $(READBACK_WORK)/*.log | grep -c "^readback: .* worst") -eq 8 ] \
+	    || { echo "handoff-readback: FAIL, a session did not finish, logs in $(READBACK_WORK)"; exit 1; }
 
 # routed timing at both corners, from the final database and its parasitics
 routed-report:
