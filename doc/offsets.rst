@@ -2,48 +2,120 @@ Porrima-SGE clock offsets
 =========================
 
 The clock tree of Porrima-SGE delivers ``core_clk`` and ``cfg_clk`` to every
-flip-flop at one nominal arrival. A few sinks are clocked early or late on
-purpose, to give time to the paths named in the Porrima-SGE specification,
-Clock tree: the data tag macro's read, compare and allocate loop, the path
-from the data macros through the crossbar to the assembly slots, and the
-merge entries. This page lists every such offset. The same rows are kept in
-``signoff/offsets.csv``, which the layout checks read.
+flip-flop at one nominal arrival. Three groups of SRAM clock pins are clocked
+late or early on purpose, to move setup margin to the SRAM paths that have
+the least of it. The SRAM macros have only a typical timing view, derated by
+10%, so these are the paths whose signed-off slack is least certain. This
+page lists every offset with the path it serves. The same rows are kept in
+``signoff/offsets.csv``, which the layout flow builds from and the layout
+checks compare with the routed database.
 
 Offsets
 -------
 
+Slacks are the worst setup slack at SS, in ps, of the path group served,
+with the functional-mode constraints and the extracted parasitics of the
+routed database. "Without" is layout run 18, the same commit built with an
+empty table, and "with" is layout run 19, built with the table below. The
+what-if column is layout run 19 timed with every SRAM arc scaled by 1.3391,
+the SS-to-TT delay ratio of the kit's own standard cells
+(``runs/sram_sensitivity.rst``). It is an estimate outside sign-off. The
+hold cost is the number of hold buffers at FF that serve the row's paths in
+run 19, less the number in run 18 (``make offset-hold-cost``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 10 20 20 8 8
+   :widths: 20 7 20 21 7 7 7 11
 
    * - Pins
-     - Group
      - Offset (ps)
      - Path served
      - Reason
-     - Slack without (ps)
-     - Slack with (ps)
-   * - None
-     -
-     - 0
-     - No path needs one
-     - Setup is met at SS without offsets
-     - +44.6
-     - +44.6
+     - Without
+     - With
+     - What-if
+     - Hold cost
+   * - ``u_back.u_databuf.u_tag.u_macro/clk``
+     - +20
+     - Lookup return into the data tag macro's address
+     - Tightest SRAM path, with and without the what-if. The tag read
+       side has +253 ps.
+     - +52.8
+     - +69.0
+     - +52.0
+     - 4 buffers, 0.29 um2
+   * - ``u_back.u_databuf.data*.u_data.u_macro/clk``
+     - +15
+     - Lookup return into the data macros' addresses
+     - Next tightest SRAM path. The crossbar side has +251 ps.
+     - +81.3
+     - +97.5
+     - +80.6
+     - 38 buffers, 3.27 um2
+   * - ``u_index.u_tag.u_macro/clk``
+     - -60
+     - Index tag read through the compare to the request queue
+     - Tightest path out of an SRAM in the trial layouts (+120 ps, +68 ps
+       in the what-if). The address side has +199 ps.
+     - +175.8
+     - +207.2
+     - +155.0
+     - none
 
-No offset is applied. The placed design missed setup by 32.6 ps with ideal
-clocks, and repair met it at every later stage without an offset: +15.7 ps
-after the clock tree, +31.9 ps after repair on global routes and +44.6 ps in
-the sign-off timing of the routed and extracted design, all at SS with the
-functional-mode constraints. An offset needs a failing path to serve, so none
-was taken, and every sink is held to the 80 ps skew limit instead. The SRAM clock pins and the merge-loop flip-flops stay at nominal.
+The slack of a path that repair leaves alone moves by tens of ps from one
+layout run to the next, so the difference between the two columns is not
+exactly the offset. On the same database an offset moves its path by the
+offset itself.
 
-Offsets are chosen at the clock tree stage from the worst paths of the placed
-or routed design, and each one is entered here and in ``signoff/offsets.csv``
-in the same change. Give the setup slack of the path served with and without
-the offset at SS, and check the hold cost of the offset at FF before you take
-it. ``flow/offsets.tcl`` reads the table after the tree is built and ahead of
-timing repair.
+Every SRAM group is at non-negative slack in the what-if, with or without
+the schedule. The least is +52.0 ps, on the lookup return into the data tag
+address, where run 18 gave +35.9 ps. The late offsets are kept small because
+the ``core_clk`` insertion delay is 344.2 ps in run 19, against the 350 ps
+limit, and because hold into the data macros is only 22 ps at FF.
+
+Candidates not taken
+--------------------
+
+The specification's clocking plan named three candidates. None of them has
+a path to serve on this design, so none is in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Candidate
+     - Why it is not taken
+   * - Early data tag macro
+     - It would serve the tag read, compare and allocate (+157.4 ps in run
+       18) and take the same time from the lookup return into the tag
+       address (+52.8 ps), the tightest SRAM path.
+   * - Early data macros
+     - The path from the macro outputs through the crossbar to the slots
+       has +189.9 ps in run 18. An early clock would take its time from
+       the lookup return into the macro addresses (+81.3 ps).
+   * - Late merge entries
+     - The paths into the merge entries (+47.6 ps) and out of them
+       (+41.4 ps in run 18) are close, so a late offset gains nothing on the
+       loop. It would also raise the hold need of the paths into the
+       entries, which have +16.2 ps at FF.
+
+Building the offsets
+--------------------
+
+``flow/offsets.tcl`` runs after the tree is built and before timing repair,
+so that repair sees the schedule. It reads the table and measures the
+nominal arrival at SS. Each SRAM clock pin already has a buffer of its own.
+Flip-flops that a row lists are given one new buffer for each leaf net that
+clocks them. The script then moves each such buffer up the tree, one level
+at a time, until the sink arrives no later than nominal plus its offset.
+Delay cells make up the rest, and the buffer's strength and threshold
+voltage trim the last few ps. Every listed sink lands within 3 ps of its
+target at the tree stage. The buffers and delay cells are kept from repair.
+
+A late macro clock raises the hold need of the paths into that macro, and
+an early one raises that of the paths out of it. The paths out of the
+macros have over 170 ps of hold at FF, so the early row costs nothing. The
+late rows cost the hold buffers given above.
 
 Rules
 -----
@@ -58,7 +130,7 @@ database:
 * Every offset is within 120 ps of nominal. A late offset also counts
   against the 350 ps insertion-delay limit.
 * Every listed pin arrives within 10 ps of its listed offset. Offsets are
-  listed to 5 ps at the clock tree stage, and routing moves arrivals by a few
+  built to 3 ps at the clock tree stage, and routing moves arrivals by a few
   ps.
 * Every sink that the table does not list arrives within 80 ps of nominal,
   the skew limit for flip-flops outside the schedule.
@@ -66,11 +138,13 @@ database:
 Table file
 ----------
 
-``signoff/offsets.csv`` has one row for each pin pattern, under the header
-``pin_pattern,offset_ps,path,reason``. A pattern is a glob on the full pin
-name as the timer reports it (``u_data_tag/clk``), so a bracket in a name is
-written ``\[``. Lines that begin with ``#`` are comments. Each pin may match
-one row only.
+``signoff/offsets.csv`` has one row for each pin pattern, under a header
+that begins ``pin_pattern,offset_ps``. The flow and the checks read the
+first two fields. The others give the path, the reason and the figures of
+the table above. A pattern is a glob on the full pin name as the timer
+reports it (``u_back.u_databuf.u_tag.u_macro/clk``), so a bracket in a name
+is written ``\[``. Lines that begin with ``#`` are comments. Each pin may
+match one row only.
 
 Checking
 --------
@@ -80,3 +154,5 @@ layout checks, with routed parasitics from the SPEF beside the DEF where
 there is one. ``make check-offsets`` runs it alone. It reports the nominal
 arrival, the number of rows and pins, the largest offset measured and the
 largest gap of an unlisted sink, and fails on any mismatch.
+``make project-checks-bad`` sees it fail on a layout whose sinks don't match
+the table and on a table that breaks the rules.
