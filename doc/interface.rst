@@ -610,6 +610,15 @@ Hold a reset pin low for at least two edges of its own clock, with that
 clock running and ``test_mode`` = 0. Payload outputs are not gated and may
 change during reset, so you should judge them only with their valid.
 
+A reset acts through the clock that ``test_mode`` selects, because each
+synchronizer is clocked by its tree. Functional operation must start from
+a reset taken with ``test_mode`` = 0 and the functional clocks running. In
+test capture (``test_mode`` = 1, ``scan_en`` = 0) both trees run on
+``scan_clk``, so a reset there must be held for at least two ``scan_clk``
+edges, and the block then behaves as above with ``scan_clk`` as both
+clocks. A reset taken with ``test_mode`` = 1 and ``scan_clk`` stopped has no
+effect.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
