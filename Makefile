@@ -50,7 +50,7 @@ signoff: final handoff
 	$(MAKE) power-sources
 	status=0; \
 	$(MAKE) signoff-run || status=$$?; \
-	$(MAKE) project-checks reset-sim || status=1; \
+	$(MAKE) project-checks reset-sim handoff-check handoff-readback || status=1; \
 	exit $$status
 
 # the whole sign-off, its figures recorded in runs/signoff.csv
