@@ -26,10 +26,22 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 7      GDS               +50.9     0         +6.7 ps   0         0      9,408 cells, 9,193 macros
 8      GDS               +51.3     0         +8.9 ps   0         0      see below
 9      GDS               +51.3     0         +8.9 ps   0         0      9,519 cells, 9,193 macros
+10     GDS               +47.7     0         +5.8 ps   not kept  -      not kept
+11     GDS               +37.2     0         +7.4 ps   not kept  -      not kept
+12     GDS               +27.8     0         +4.8 ps   0         0      9,548 cells, 9,193 macros
+13     GDS               +33.3     0         +8.3 ps   not kept  -      not kept
+14     GDS               +34.6     0         +9.4 ps   not kept  -      not kept
+15     GDS               +32.8     0         +8.7 ps   not kept  -      not kept
+16     GDS               +55.4     0         +8.1 ps   not kept  -      not kept
+17     global route      n/a       n/a       n/a       n/a       n/a    failed, DRT-0073
+18     GDS               +30.4     0         +8.4 ps   0         0      9,365 cells, 9,193 macros
+19     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
-counted from detailed routing on, which this stage does not reach.
+counted from detailed routing on, which this stage does not reach. Runs 10 to
+17 were built in scratch folders that later runs reused, so only the routed
+timing of most of them was kept.
 
 Routed rows are taken on the final database with extracted parasitics, setup
 at SS and hold at FF, and you can repeat them with ``make final``. Their
@@ -55,6 +67,15 @@ Records
   ``core_clk`` insertion delay over 350 ps, and their removal (run 7).
 - ``clock_port_buffer.rst``: the clock port that met its mux with no buffer,
   found by the sign-off run on run 7, and the one buffer that run 8 adds.
+- ``path_groups.rst``: setup and hold of every path group on run 9, the
+  SRAM paths split by macro, out and in.
+- ``sram_sensitivity.rst``: the SS-to-TT ratio of the kit's cells and run
+  9 timed with every SRAM arc scaled by it, an estimate outside sign-off.
+- ``clock_schedule.rst``: the clock offset table, tried on run 9's netlist
+  (runs 10 to 12) and built with the fixed clock mux cell (runs 13 to 19),
+  with the port buffer fault found on the way.
+- ``handoff_views.rst``: the stand-alone constraints and the timing views
+  of the hand-off, read back against sign-off run 3.
 - ``signoff.rst``: the three whole sign-off runs, on layout runs 6, 8 and 9,
   what each check gave, and the SIGNOFF PASS of run 3 on layout run 9.
 - ``signoff.csv``: the figures of sign-off run 3, written by ``signoff
