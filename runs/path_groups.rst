@@ -215,3 +215,82 @@ report's. The endpoint counts at SS and FF agree but for the whole block,
 where the first stages of the two reset synchronizers have no hold check
 (false path from the reset ports). Setup at FF, hold at SS and the typical
 corner were not read.
+Release database
+----------------
+
+Layout run 19 was built with the clock schedule of ``doc/offsets.rst``, and
+layout run 20, which ``make signoff`` built from a clean checkout of the
+release commit, has the same final DEF (equal SHA-256). ``make path-groups
+TIMING_LAYOUT=...`` on run 19 gives the tables below. The block's worst
+setup path is now a cfg_clk to core_clk path of the window table
+(``u_cfg.window[4].end_line[1]`` to ``u_window.data_base_q[6]``), and the
+least SRAM setup slack is still the lookup return into the data tag address,
++69.0 ps with the tag macro clocked 20 ps late.
+
+===========================  ========  =========  =====  ========  =========  ========
+Group (layout run 19)        Setup SS  Endpoints  Depth  Hold FF   Endpoints  Basis
+===========================  ========  =========  =====  ========  =========  ========
+all                          +48.6     23,340     30     +9.3      23,338
+a                            +251.3    3,072      8      +239.1    3,072      estimate
+b                            +189.1    3,264      11     +95.6     3,264
+c.read                       +253.3    240        11     +301.7    240        estimate
+c.address                    +69.0     8          26     +24.8     8          estimate
+d.data                       +920.1    512        0      +171.8    512        estimate
+d.tag                        +207.2    41         16     +240.3    41         estimate
+d.line                       +60.8     376        39     +16.4     376
+e.fakeram_256x128.address    +97.5     32         26     +36.2     32         estimate
+e.fakeram_256x128.data       +622.5    512        5      +21.9     512        estimate
+e.fakeram_256x128.enable     +367.2    8          16     +39.4     8          estimate
+e.fakeram7_256x34.address    +69.0     8          26     +24.8     8          estimate
+e.fakeram7_256x34.data       +174.8    33         11     +58.8     33         estimate
+e.fakeram7_256x34.enable     +277.4    2          15     +90.2     2          estimate
+e.fakeram7_64x256.address    +303.4    12         14     +23.6     12         estimate
+e.fakeram7_64x256.data       +539.0    512        5      +14.7     512        estimate
+e.fakeram7_64x256.enable     +461.9    4          11     +23.7     4          estimate
+e.fakeram7_64x28.address     +198.6    6          15     +50.4     6          estimate
+e.fakeram7_64x28.data        +493.1    28         6      +32.0     28         estimate
+e.fakeram7_64x28.enable      +342.1    2          12     +96.8     2          estimate
+f.in                         +80.9     1,092      23     +15.2     1,092
+f.out                        +69.0     3,137      26     +9.3      3,137
+g.host.in                    +175.6    864        4      +18.5     864
+g.host.out                   +178.3    525        6      +34.1     525
+g.memory.in                  +148.2    523        3      +23.9     523
+g.memory.out                 +196.6    50         5      +43.4     50
+g.control.in                 +176.5    1,358      4      +15.8     1,358
+g.control.out                +176.5    41         4      +15.8     41
+h.cfg_to_core                +48.6     157        30     +26.5     157
+h.core_to_cfg                +273.7    19         2      +28.5     19
+===========================  ========  =========  =====  ========  =========  ========
+
+========================================  ============  ===========  ============  ===========
+Instance (layout run 19, estimates)       Setup SS out  Setup SS in  Hold FF out   Hold FF in
+========================================  ============  ===========  ============  ===========
+u_back.u_databuf.data[0].u_data.u_macro   +267.7        +97.5        +241.3        +24.5
+u_back.u_databuf.data[1].u_data.u_macro   +289.3        +117.9       +239.1        +28.5
+u_back.u_databuf.data[2].u_data.u_macro   +271.9        +123.7       +250.4        +21.9
+u_back.u_databuf.data[3].u_data.u_macro   +251.3        +131.1       +250.1        +24.1
+u_back.u_databuf.u_tag.u_macro            +253.3        +69.0        +301.7        +24.8
+u_index.u_data_high.u_macro               +920.1        +308.6       +175.3        +14.7
+u_index.u_data_low.u_macro                +924.2        +303.4       +171.8        +20.0
+u_index.u_tag.u_macro                     +207.2        +198.6       +240.3        +32.0
+========================================  ============  ===========  ============  ===========
+
+The worst setup path of run 19 and the lookup return into the data tag
+address, whose capture clock now passes the offset's delay cell, cut from
+``path_groups_slow.rpt``::
+
+    Startpoint: u_cfg.window[4].end_line[1]$_SDFF_PP0_
+    Endpoint: u_window.data_base_q[6]$_DFF_P_
+         4    2.34   50.35  102.75  400.63 v u_cfg.window[4].end_line[1]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+                     13.64    0.05 1370.29 ^ u_window.data_base_q[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                                   1418.84   data required time
+                                     48.56   slack (MET)
+
+    Startpoint: u_back.u_merge.outstanding_q[1]$_DFF_P_
+    Endpoint: u_back.u_databuf.u_tag.u_macro
+                     26.67    0.70 1413.00 v u_back.u_databuf.u_tag.u_macro/addr_in[5] (fakeram7_256x34)
+         1    1.06   14.31   41.59 1515.49 ^ clkoffset_pad9285/Y (BUFx2_ASAP7_75t_L)
+         1   25.39   34.88   28.09 1543.58 ^ clkbuf_sram_u_back_u_databuf_u_tag_u_macro9269/Y (BUFx10_ASAP7_75t_SL)
+                     26.53    2.16 1545.75 ^ u_back.u_databuf.u_tag.u_macro/clk (fakeram7_256x34)
+                            -50.00 1482.00   library setup time
+                                     68.99   slack (MET)

@@ -168,3 +168,39 @@ hold figures of the path-group record are the only hold figures. A derate
 scales delays and checks, not the SRAM output slews, so the cells that the
 macros drive see the typical slews. TT and FF were not timed with a scaled
 view.
+Release database
+----------------
+
+Layout run 18 is the release commit built without clock offsets, and layout
+run 19 the same commit with the three offsets of ``doc/offsets.rst``. Layout
+run 20, which ``make signoff`` built from a clean checkout, has the same
+final DEF as run 19. ``make sram-whatif TIMING_LAYOUT=...`` on runs 18 and
+19 gives the setup slack at SS below, in ps, all estimates. The last two
+columns scale delays and checks.
+
+Every SRAM group stays at non-negative slack in the what-if. The schedule
+raises the least of them, the lookup return into the data tag address, from
++35.9 to +52.0 ps.
+
+===========================  ================  ==========  ==========  ==============  ==============
+Group                        SRAM type         Run 19      Run 19      Run 18 what-if  Run 19 what-if
+                                               1.10 delay  1.3391      and check       and check
+===========================  ================  ==========  ==========  ==============  ==============
+a                            fakeram_256x128   +251.3      +199.2      +137.8          +199.2
+c.read                       fakeram7_256x34   +253.3      +201.2      +105.3          +201.2
+c.address                    fakeram7_256x34   +69.0       +69.0       +35.9           +52.0
+d.data                       fakeram7_64x256   +920.1      +868.0      +867.8          +868.0
+d.tag                        fakeram7_64x28    +207.2      +155.0      +123.7          +155.0
+e.fakeram_256x128.address    fakeram_256x128   +97.5       +97.5       +64.4           +80.6
+e.fakeram_256x128.data       fakeram_256x128   +622.5      +622.5      +563.9          +605.5
+e.fakeram_256x128.enable     fakeram_256x128   +367.2      +367.2      +393.4          +350.3
+e.fakeram7_256x34.address    fakeram7_256x34   +69.0       +69.0       +35.9           +52.0
+e.fakeram7_256x34.data       fakeram7_256x34   +174.8      +174.8      +95.4           +157.8
+e.fakeram7_256x34.enable     fakeram7_256x34   +277.4      +277.4      +287.1          +260.5
+e.fakeram7_64x256.address    fakeram7_64x256   +303.4      +303.4      +246.6          +286.5
+e.fakeram7_64x256.data       fakeram7_64x256   +539.0      +539.0      +542.2          +522.1
+e.fakeram7_64x256.enable     fakeram7_64x256   +461.9      +461.9      +424.8          +444.9
+e.fakeram7_64x28.address     fakeram7_64x28    +198.6      +198.6      +219.1          +181.7
+e.fakeram7_64x28.data        fakeram7_64x28    +493.1      +493.1      +549.8          +476.2
+e.fakeram7_64x28.enable      fakeram7_64x28    +342.1      +342.1      +362.0          +325.2
+===========================  ================  ==========  ==========  ==============  ==============
