@@ -22,10 +22,10 @@ dict for {name cell} $clock_cells {
 
 # Buffer the test_mode port
 # The port drives only the mux cells, which are kept below, and the flow's port buffering passes by a port whose loads are kept.
-# The buffer is therefore added here, before the mark, and kept with them.
+# The buffer is therefore added here, before the mark, and kept with them. Its net has a name of its own, because a netlist reader refuses a cell and a net of one name.
 set port_net [[$block findBTerm test_mode] getNet]
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] test_mode_port_buffer]
-set buffered_net [odb::dbNet_create $block test_mode_port_buffer]
+set buffered_net [odb::dbNet_create $block test_mode_buffered]
 foreach pin [$port_net getITerms] {
     $pin disconnect
     $pin connect $buffered_net
