@@ -431,6 +431,12 @@ needs time. Offsets are chosen from the worst paths of the placed design.
 Each goes into the offset table with its path and reason, and the table is
 compared with the routed database.
 
+On the routed design the paths into the data and data tag macros have less
+setup slack than the paths out of them, so the schedule that was built
+clocks those macros late and the index tag macro early, and takes none of
+the three candidates (Porrima-SGE clock offsets). The nominal arrival came
+out near 316 ps at SS, which leaves about 35 ps for late offsets.
+
 Skew borrowed for a setup path comes back as hold at FF. The hold buffers
 that fix it must stay under 10% of standard-cell area, and at 56%
 utilization there is little room for them, so an offset is taken only where

@@ -36,6 +36,8 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 17     global route      n/a       n/a       n/a       n/a       n/a    failed, DRT-0073
 18     GDS               +30.4     0         +8.4 ps   0         0      9,365 cells, 9,193 macros
 19     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+20     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+21     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -46,7 +48,10 @@ timing of most of them was kept.
 Routed rows are taken on the final database with extracted parasitics, setup
 at SS and hold at FF, and you can repeat them with ``make final``. Their
 overflow is the hard overflow left after global routing, and their DRC count
-is the router's. The picture ``routed.png`` is drawn from run 9's final DEF by
+is the router's. Run 20 is ``make signoff`` of commit ``d7f4d3f`` from a clean
+checkout, and its final DEF equals run 19's. Run 21 is ``make signoff`` of the
+release commit ``9599a26``, whose final DEF differs from run 19's only in the
+name of one net. The picture ``routed.png`` is drawn from run 19's final DEF by
 ``routed_picture.tcl`` (``make routed-picture``), with the supply grid left
 out.
 

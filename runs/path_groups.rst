@@ -215,12 +215,15 @@ report's. The endpoint counts at SS and FF agree but for the whole block,
 where the first stages of the two reset synchronizers have no hold check
 (false path from the reset ports). Setup at FF, hold at SS and the typical
 corner were not read.
+
 Release database
 ----------------
 
-Layout run 19 was built with the clock schedule of ``doc/offsets.rst``, and
-layout run 20, which ``make signoff`` built from a clean checkout of the
-release commit, has the same final DEF (equal SHA-256). ``make path-groups
+Layout run 19 was built with the clock schedule of ``doc/offsets.rst``.
+Layout run 20, which ``make signoff`` built from a clean checkout of the
+same commit, has the same final DEF (equal SHA-256), and layout run 21, the
+release, differs from it only in the name of the ``test_mode`` buffer's
+net. ``make path-groups
 TIMING_LAYOUT=...`` on run 19 gives the tables below. The block's worst
 setup path is now a cfg_clk to core_clk path of the window table
 (``u_cfg.window[4].end_line[1]`` to ``u_window.data_base_q[6]``), and the

@@ -2,7 +2,7 @@ Sign-off runs
 =============
 
 The whole sign-off (``make signoff-run``, every check of ``signoff`` in modes
-``func`` and ``shift`` at SS, TT and FF) has run three times. Sign-off run 3,
+``func`` and ``shift`` at SS, TT and FF) has run five times. Sign-off run 3,
 on layout run 9, ended in SIGNOFF PASS, and its figures are in
 ``runs/signoff.csv``, which ``signoff --record`` wrote. Runs 1 and 2 passed
 every check that finished, but were stopped while the timing audit behind
@@ -189,3 +189,41 @@ without the chain map that ``project-checks`` gives it. That call was
 redundant and wrote one file outside the project, which was deleted, and
 the call is removed. The reset check was then run alone with ``make
 reset-sim`` on the same clone.
+
+Sign-off run 4
+--------------
+
+Layout run 20, which ``make signoff`` built from a clean checkout of commit
+``d7f4d3f`` beside the locked limits. The layout had the same final DEF as
+layout run 19 (equal SHA-256), and the hand-off was written. The sign-off
+then found a name that the routed netlist gave to both a cell and a net:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    ERROR rtl          0 of 1 items passed, 24 s
+            error run: yosys exited with 1: .../layout/final.v:265512: ERROR: Cannot add cell `\test_mode_port_buffer' because a signal with the same name was already created at .../layout/final.v:60446.7-60446.28!
+    ERROR structure    0 of 1 items passed, 24 s
+    ERROR crossings    0 of 1 items passed, 24 s
+    ERROR equiv        0 of 1 items passed, 60 s
+    ERROR power        0 of 1 items passed, 490 s
+    ERROR ir           0 of 1 items passed, 490 s
+    FAIL  parasitics   0 of 3 items passed, 728 s
+            fail SS: 1 of 61646 loaded nets have no or partial parasitics (unrouted or open?): test_mode_port_buffer
+    PASS  electrical   13 of 13 items passed, 729 s
+    PASS  slack        36 of 36 items passed, 732 s
+    ERROR gatesim      11 of 12 items passed, 1439 s
+    PASS  drc          3 of 3 items passed, 2003 s
+    PASS  mutants      2 of 2 items passed, 2081 s
+
+The floorplan hook that keeps the clock mux cells had created the buffer of
+the ``test_mode`` port and its output net under the one name
+``test_mode_port_buffer``. The layout tools accept that, but the netlist
+reader of the sign-off refuses it, and the extraction left the net without
+parasitics. A scan of the routed netlist found no other name shared by a
+cell and a net. The run was stopped 36 minutes in, before the timing audit,
+the net was renamed ``test_mode_buffered`` in commit ``9599a26``, and
+``make signoff`` was started again from a clean checkout of that commit.
+The checks that had passed (lock, placement, size, grid, design, bench,
+LVS, coverage, electrical, slack, corners, macros, routing, DRC, mutants)
+are repeated by that run.

@@ -168,13 +168,14 @@ hold figures of the path-group record are the only hold figures. A derate
 scales delays and checks, not the SRAM output slews, so the cells that the
 macros drive see the typical slews. TT and FF were not timed with a scaled
 view.
+
 Release database
 ----------------
 
-Layout run 18 is the release commit built without clock offsets, and layout
-run 19 the same commit with the three offsets of ``doc/offsets.rst``. Layout
-run 20, which ``make signoff`` built from a clean checkout, has the same
-final DEF as run 19. ``make sram-whatif TIMING_LAYOUT=...`` on runs 18 and
+Layout run 18 is the scheduling commit built without clock offsets, and
+layout run 19 the same commit with the three offsets of ``doc/offsets.rst``.
+Layout run 21, the release, has the same final DEF as run 19 but for the
+name of the ``test_mode`` buffer's net. ``make sram-whatif TIMING_LAYOUT=...`` on runs 18 and
 19 gives the setup slack at SS below, in ps, all estimates. The last two
 columns scale delays and checks.
 
