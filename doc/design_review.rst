@@ -7,12 +7,13 @@ errors and mode changes, then the budgets. Each reading worked from the
 requirements and the plan alone, took concrete cases through the plan step
 by step and kept only faults that it could show with a failing case. Every
 finding was fixed in the plan, and the specification carries the fix. A
-second reading of the revised plan found the three cases SR1 to SR3.
+second reading of the revised plan found the three cases SR1 to SR3. A
+reading of the landed design after sign-off run 3 found LR1 to LR10.
 
 Testbench runs are named by their ``+test=`` argument. The protocol models
 run with ``make model``. Layout checks are named by the layout run of the
 runs table that covers them. The status of a bench run or a layout
-check is that of sign-off run 3 on layout run 9 (see Sign-off runs), and
+check is that of sign-off run 5 on layout run 21 (see Sign-off runs), and
 that of a model run is from ``make model``.
 
 .. list-table::
@@ -102,7 +103,8 @@ that of a model run is from ``make model``.
        entry.
      - Clock-tree run: the project's insertion, skew and offset script on
        the routed database, with the offset table compared
-     - passes in layout run 9: 331.4 ps latest arrival, no late offset
+     - passes in layout run 21: 344.3 ps latest arrival, with late offsets
+       of 20 and 15 ps on the data tag and data macros
    * - DR8
      - With a 512-bit register between the data macros and the crossbar,
        an early data-macro clock serves no path but costs setup on the
@@ -114,7 +116,8 @@ that of a model run is from ``make model``.
        its path.
      - Offset table against the routed database, each row with its slack
        with and without the offset
-     - passes: no offset applied, offset check clean on layout run 9
+     - passes: three offsets, each with its path and its slack with and
+       without it, offset check clean on layout run 21
    * - DR9
      - Flush events cross between the domains as toggles. A reset of one
        domain alone clears its half of the toggle pair and creates a
@@ -132,8 +135,8 @@ that of a model run is from ``make model``.
      - One VDD and one VSS M8 rail every 20 um, stated in the integration
        notes.
      - Sign-off IR check with feed points at those crossings
-     - passes: sign-off ir check, 2.64% on VDD and 2.78% on VSS in sign-off
-       run 3
+     - passes: sign-off ir check, 2.64% on VDD and 2.78% on VSS in
+       sign-off run 5
    * - SR1
      - An entry misses and goes outstanding. A second lookup of the same
        entry, started in the cycle of the miss, also misses and sends a
@@ -165,6 +168,106 @@ that of a model run is from ``make model``.
        mask with the data through any added register.
      - ``+test=review``, ``make model``
      - passes (``+test=review``, ``make model``)
+   * - LR1
+     - The outline was fixed at RTL freeze, but the project's copy of the
+       locked limits had no die-area goal, so sign-off could not hold the
+       block to it.
+     - low
+     - The limits copy carries ``die_area_um2`` of at most 33,319.4 um2.
+     - Sign-off lock and goals checks
+     - passes: lock and goals checks in sign-off run 5, die area 33,319.4 um2
+   * - LR2
+     - Every path at a macro is timed on a typical-only view with a 10%
+       derate. At SS a macro can be about a third slower than its view, so
+       the SRAM paths are where the signed-off figures can be wrong, and no
+       table showed their margin.
+     - medium
+     - Path groups on the routed database and a what-if with every SRAM arc
+       scaled by the kit's SS-to-TT ratio (1.3391), kept outside sign-off.
+     - ``make path-groups``, ``make sram-whatif``
+     - passes in layout run 19: every SRAM group at +52.0 ps or more in the
+       what-if (estimate)
+   * - LR3
+     - The offset script stopped on any table row, so no clock schedule
+       could be built, although the requirements ask for closure with
+       scheduled skew.
+     - medium
+     - ``flow/offsets.tcl`` builds every row after the tree and before
+       repair. Three rows serve the tightest SRAM paths, and the plan's
+       candidates that serve no path are listed as not taken.
+     - Offset check on the routed database, ``make check-offsets`` and its
+       bad inputs
+     - passes in layout run 21: 3 rows, every listed pin within 3.2 ps
+       of its row, largest offset 60.1 ps; each bad input fails
+   * - LR4
+     - A schedule raises the hold need of the paths on the late side of each
+       offset, and the block has little room for hold buffers.
+     - medium
+     - Late offsets are kept to +20 and +15 ps. The hold cost of each row is
+       counted on the routed database.
+     - ``make offset-hold-cost``, hold-buffer and clock-tree checks
+     - passes: hold +7.6 ps at FF in sign-off run 5, hold buffers
+       4.20% of cell area, 42 more than without the schedule
+   * - LR5
+     - Each clock mux was a behavioural select, so synthesis chose the cell
+       on each clock (an OA222 that repair later changed), and no two
+       netlists need have had the same clock cell.
+     - low
+     - ``porrima_clock_mux`` instantiates ``AO22x2_ASAP7_75t_SL`` with an
+       ``INVx1_ASAP7_75t_R`` on ``test_mode``, kept dont_touch from the
+       floorplan on.
+     - ``make bench``, ``make equivalence``, ``make reset-sim``, scan shift
+       simulation, clock-tree check
+     - passes: 11 bench runs and the four-state reset check on the RTL,
+       equivalence in CI, 16 chains shifted, insertion 344.3 ps in layout
+       run 21
+   * - LR6
+     - ``make signoff`` had never run to the end in one piece, so no single
+       run showed that the committed scripts rebuild a signed-off block.
+     - medium
+     - One ``make signoff`` from a clean checkout beside the locked limits,
+       with no stage taken from another build folder.
+     - ``make signoff``
+     - passes: ``make signoff`` of the release commit ended with exit 0
+       and SIGNOFF PASS (sign-off run 5)
+   * - LR7
+     - The hand-off constraints sourced a helper from the sign-off
+       installation, and the merged flow constraints mixed both modes, so
+       another team's tools could not load them.
+     - medium
+     - ``make handoff`` writes one stand-alone SDC a mode, with every port
+       budget as a number against its clock port.
+     - ``make handoff-readback`` against the sign-off's worst setup and hold
+     - passes: read-back within 3.7 ps of sign-off run 5 in both
+       modes
+   * - LR8
+     - The Liberty views were written from the merged flow constraints and
+       never read back, so a missing pin or arc would reach the chip.
+     - medium
+     - Views of each mode at SS and FF from the mode's own constraints,
+       checked against the netlist, the abstract and the die.
+     - ``make handoff-check``, ``make handoff-check-bad``
+     - passes: ``make handoff-check`` in ``make signoff``, and the
+       check fails on each bad view
+   * - LR9
+     - The integration notes left the skew between ``core_clk`` and
+       ``cfg_clk`` at the pins to the integrator, though the block decides
+       how much it tolerates.
+     - low
+     - The notes give the tolerated skew each way, from the cross-domain
+       slack at SS and FF.
+     - ``make path-groups`` (groups h)
+     - passes: 25 ps either way, from the cross-domain slack of layout
+       run 19
+   * - LR10
+     - The interface asked for ``test_mode`` = 0 during reset, while the
+       ``+test=scan_clock`` run resets with ``test_mode`` = 1.
+     - low
+     - The interface, Resets, states that a reset acts through the clock
+       that ``test_mode`` selects, and that functional operation starts
+       from a reset with ``test_mode`` = 0.
+     - ``+test=scan_clock``, ``+test=core_reset``, ``+test=cfg_reset``
+     - passes (``+test=scan_clock``, both reset runs) in sign-off run 5
 
 The merge-table protocol models forced one more rule that the review had
 not raised, for a compare of an entry that the previous compare had freed. Its

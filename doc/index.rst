@@ -13,7 +13,9 @@ returns a dense line gathered from memory through an index vector.
    specification
    protocol
    integration
+   offsets
    design_review
+   release_notes
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +35,12 @@ returns a dense line gathered from memory through an index vector.
    * - Integration notes
      - What the chip team needs to place, clock, power and time the block,
        and the hand-off views
+   * - Clock offsets
+     - The scheduled clock offsets, the path each one serves and the
+       candidates not taken
    * - Design review
      - Findings of the plan's review, their fixes and the tests that cover
        them
+   * - Release notes
+     - What release 1.0 contains, its hand-off files and figures, and what
+       stays open

@@ -10,6 +10,82 @@ chip's M8 and above over it. Ports and registers are specified in the
 Porrima-SGE interface, and the floorplan in the Porrima-SGE specification,
 Floorplan.
 
+The figures on this page come from layout run 21, which ``make signoff``
+built from a clean checkout of the release commit, and from sign-off run 5
+on that database, unless a line names another run.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every file below to ``build/handoff/`` from the
+routed database. ``make signoff`` runs it too, checks the views with
+``make handoff-check`` and reads the constraints back with
+``make handoff-readback``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - File
+     - Contents
+     - Mode and corner
+     - Written by
+   * - ``porrima.gds``
+     - Full layout, with the SRAM macros' layouts merged in
+     - any
+     - ``make final``
+   * - ``porrima.lef``
+     - Abstract: outline of 149.040 by 223.560 um, signal pins on M4 (west
+       and east) and M5 (south), VDD and VSS straps on M7, obstructions on
+       M1 to M7
+     - any
+     - ``make handoff``
+   * - ``porrima_func_slow.lib``, ``porrima_func_fast.lib``
+     - Timing views written from the routed database and its parasitics
+       with the functional-mode constraints
+     - func, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``make handoff``
+   * - ``porrima_shift_slow.lib``, ``porrima_shift_fast.lib``
+     - The same with the shift-mode constraints, for timing the scan chains
+       through the four copies on ``scan_clk``
+     - shift, SS and FF
+     - ``make handoff``
+   * - ``porrima_func.sdc``, ``porrima_shift.sdc``
+     - Clocks, uncertainties, derates, case analysis, exceptions and every
+       port budget as a number against its clock port. Each sources
+       nothing and says what generated it.
+     - one mode each; ``-max`` delays for SS, ``-min`` delays for FF
+     - ``make handoff``
+   * - ``porrima.v``
+     - Routed netlist, without supply pins
+     - any
+     - ``make final``
+   * - ``porrima.spef``
+     - Parasitics extracted from the routed database, one set for both
+       corners
+     - SS and FF
+     - ``make final``
+   * - ``offsets.csv``, ``offsets.rst``
+     - The clock offset table and its document
+     - any
+     - committed, copied by ``make handoff``
+
+Each Liberty view is written in a session that loads only its own corner,
+so that the fast view carries no slow-corner delays, and from constraints
+without the ports' driving cells. The views keep the block's derates on
+input setup and hold arcs. Clock-to-output and clock arcs carry no derate,
+so your own derate applies to them once. The release notes list the
+checksums of these files for the release run.
+
+Each SDC file is meant for setup at SS and hold at FF, because its ``-max``
+delays carry the SS clock arrival and its ``-min`` delays the FF arrival.
+Hold at SS read with these files is not meaningful on port paths. The
+kit's sequential Liberty gives each clock gate's clock arc a condition on
+``SE`` that OpenSTA turns off once ``scan_en`` is held at 1, which stops
+``scan_clk`` at every clock gate in shift mode. Read the sequential cells
+without that condition, as ``scripts/read_back_sdc.tcl`` does, or shift
+mode is timed on a few endpoints only.
+
 Clocks
 ------
 
@@ -31,32 +107,107 @@ Clocks
      - 100 MHz
      - Tester, used in scan shift only, asynchronous to the other two
 
-The block times paths between ``core_clk`` and ``cfg_clk`` as synchronous,
-with one core period from a cfg edge to the next core edge. Any skew between
-the two clocks at the block's pins comes out of those paths, so you must
-tell the block team how large it is. The AXI4-Lite master must be timed on
-``cfg_clk`` or its phase at the block boundary.
+Each clock pin enters a clock mux, one ``AO22x2_ASAP7_75t_SL`` cell that
+selects ``scan_clk`` when ``test_mode`` = 1. The block times paths between
+``core_clk`` and ``cfg_clk`` as synchronous, with one core period from a
+cfg edge to the next core edge. Skew between the two clocks at the pins
+comes out of those paths. The block tolerates ``cfg_clk`` up to 25 ps
+later or 25 ps earlier than ``core_clk`` at the pins, as the table shows.
+Keep the skew within that at every corner, and time the AXI4-Lite master
+on ``cfg_clk`` or its phase at the block boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cross-domain paths (layout run 19)
+     - Setup at SS
+     - Hold at FF
+     - Limits the skew when ``cfg_clk`` is
+   * - ``cfg_clk`` to ``core_clk`` (157 endpoints)
+     - +48.6 ps
+     - +26.5 ps
+     - later (setup), earlier (hold)
+   * - ``core_clk`` to ``cfg_clk`` (19 endpoints)
+     - +273.7 ps
+     - +28.5 ps
+     - earlier (setup), later (hold)
+
+These slacks come from ``make path-groups`` on layout run 19, with the
+flow's parasitics. Layout run 21 is the same layout but for the name of
+the ``test_mode`` buffer's net.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The ``core_clk`` insertion delay from the pin to the registers is at most
-350 ps at SS, so that the four instances balance. The nominal arrival is
-planned near 250 ps, and scheduled late offsets on SRAM clock pins and
-merge-loop registers stay inside the 350 ps. The ``cfg_clk`` tree is
-balanced to the same insertion delay as ``core_clk``. On the routed
-database the measured ``core_clk`` insertion delay at SS is given in the
-README's targets table with the layout run that gave it (331.4 ps on layout
-run 9), and no scheduled offset is applied. Balance the four instances to the
-measured figure of the database you receive, and to 350 ps before one
-exists.
+350 ps at SS, so that the four instances balance. The ``cfg_clk`` tree is
+balanced to within 10 ps of the ``core_clk`` mean at the tree stage, by
+delay buffers between its pin and its mux. The late
+arrivals below are measured by ``make clock-arrivals`` on layout run 19,
+which layout run 21 repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Sinks
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Count
+   * - ``core_clk`` flip-flops
+     - SS
+     - 297.3
+     - 315.8
+     - 344.2
+     - 9,043
+   * - ``core_clk`` SRAM pins
+     - SS
+     - 255.5
+     - 318.9
+     - 336.1
+     - 8
+   * - ``cfg_clk`` flip-flops
+     - SS
+     - 287.5
+     - 303.3
+     - 318.5
+     - 1,629
+   * - ``core_clk`` flip-flops
+     - FF
+     - 186.0
+     - 201.2
+     - 228.7
+     - 9,043
+   * - ``core_clk`` SRAM pins
+     - FF
+     - 157.8
+     - 200.5
+     - 212.9
+     - 8
+   * - ``cfg_clk`` flip-flops
+     - FF
+     - 180.9
+     - 190.2
+     - 201.0
+     - 1,629
+
+The earliest SRAM pin is the index tag macro, clocked 60 ps early, and the
+latest is the data tag macro, clocked 20 ps late (``doc/offsets.rst``).
+Balance the four instances to the ``core_clk`` mean at each corner. The
+latest sink at SS is 5.8 ps under the 350 ps limit in run 19, and 344.3 ps,
+5.7 ps under it, in layout run 21, as the project's clock-tree check reads it.
 
 Port timing
 -----------
 
 The budgets below count from the mean clock arrival at the block's
 registers. Minimum delays are 0. Every port is registered at the pin, and
-those registers carry no scheduled offset.
+those registers carry no scheduled offset. The hand-off SDC files give the
+same budgets as numbers against the clock pins, with the arrivals of layout
+run 21.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +243,10 @@ The host ports assume that the fabric neighbor abuts the west edge. The
 memory ports assume that the memory controller sits across the channel,
 which is why their outputs carry 10 fF. Setup uncertainty is 30 ps on
 ``core_clk`` and 60 ps on ``cfg_clk`` and ``scan_clk``. Hold uncertainty is
-10 ps.
+10 ps. In functional mode the scan ports are held static by the tester and
+carry half a core period each way. Chains 13 to 15 end on ``cfg_clk``
+registers, so the timing views give ``scan_in[15:13]`` and
+``scan_out[15:13]`` arcs to ``cfg_clk``.
 
 Resets
 ------
@@ -100,7 +254,11 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each passes a two-stage
 synchronizer inside the block, so you can assert and release them
 asynchronously. Hold each one low for at least two edges of its clock, with
-the clock running.
+the clock running and ``test_mode`` = 0. Functional operation must start
+from such a reset. A reset acts through the clock that ``test_mode``
+selects, so in test capture (``test_mode`` = 1, ``scan_en`` = 0) it needs
+two ``scan_clk`` edges instead. The rule is given once, in the Porrima-SGE
+interface, Resets.
 
 The host fabric and the memory controller must share ``core_rst_n`` with the
 block. A core reset aborts all requests in flight without a response, and
@@ -123,80 +281,78 @@ Scan
    * - ``scan_en``
      - 1 shifts the chains and opens every clock gate
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 16 chains, shifted on ``scan_clk``
+     - 16 chains, shifted on ``scan_clk`` at up to 100 MHz
 
 There are two modes. In functional mode ``test_mode`` and ``scan_en`` are
-0. In shift mode both are 1 and only ``scan_clk`` runs. The chains are of
-near equal length and none crosses between the two clock trees. To leave
-shift mode, set ``scan_en`` and ``test_mode`` to 0, start the functional
-clocks and assert both resets. The chains are stitched by location after
-the first placement; their lengths (543 to 696 registers on layout run 9)
-are printed by the floorplan and scan check, and their order is in the
-routed netlist of the hand-off.
+0. In shift mode both are 1 and only ``scan_clk`` runs. The 16 chains hold
+10,672 flip-flops, 543 to 696 on each. The kit's scan flip-flop has only an
+inverted output, so 8 of the chains deliver their data inverted, and the
+chain map that the scan check writes says which. No chain crosses between
+the two clock trees. To leave shift mode, set ``scan_en`` and ``test_mode``
+to 0, start the functional clocks and assert both resets. The chains are
+stitched by location after the first placement, and their order is in the
+routed netlist of the hand-off. The scan shift simulation of
+``make project-checks`` shifts every chain of the routed netlist.
 
 Power
 -----
 
-The block's supply pins are VDD and VSS straps on M7, running north to
-south. They are planned as VDD and VSS pairs every 10.8 um. The chip connects
-to them where its M8 rails cross them.
+The block has one supply, VDD, and its return, VSS. Their pins are straps
+on M7, running north to south, in VDD and VSS pairs every 10.8 um. The chip
+connects to them where its M8 rails cross them.
 
-The block's static IR drop is analysed with feed points only at those
+In the testbench's all-hit workload the block draws 54.9 mW from VDD
+at TT, as the sign-off's power check counts it, of which 46.6 mW is in
+the SRAM macros and 8.3 mW in the standard cells. The same current
+returns through VSS. The IR analysis takes the SRAM power from the
+specification instead: 4 mW for each ``fakeram_256x128`` and
+``fakeram7_64x256`` macro and 2 mW for each tag macro, 28 mW in all.
+
+The block's static IR drop is analysed with feed points only at the M8
 crossings, with one VDD and one VSS M8 rail every 20 um over the block. The
-block keeps its drop within 3% of the supply on each rail from those feed
-points. That 3% is the block's share, and the drop of the chip's grid above
-M7 adds to it. If the chip's M8 rails over the block are farther apart than
-20 um, the block's IR result does not hold, and the block must be analysed
-again with the real feed points.
+drop is 2.64% on VDD and 2.78% on VSS, within 3% of the supply
+on each rail. That 3% is the block's share, and the drop of the chip's grid
+above M7 adds to it. If the chip's M8 rails over the block are farther
+apart than 20 um, the block's IR result does not hold, and the block must
+be analysed again with the real feed points.
 
-The analysis takes 4 mW for each ``fakeram_256x128`` and
-``fakeram7_64x256`` macro and 2 mW for each tag macro, 28 mW in all, of
-which 18 mW is in the south band. The standard-cell power comes from the
-activity of the testbench's workload run.
+Clock offsets
+-------------
 
-Hand-off views
---------------
+Three groups of SRAM clock pins carry a scheduled offset: the data tag
+macro +20 ps, the four data macros +15 ps and the index tag macro -60 ps
+from the nominal arrival at SS. No flip-flop carries one. The offset table,
+with the path and reason of each row, is ``offsets.csv`` and
+``offsets.rst`` in the hand-off. It is inside the block, so you need not
+act on it, but note that the SRAM clock pins are the earliest and latest
+sinks of ``core_clk``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - View
-     - Content
-   * - GDS
-     - Full layout, with the SRAM macros' layouts merged in
-   * - Abstract LEF
-     - Outline, pins and obstructions, written from the routed database
-   * - Liberty, SS and FF
-     - Timing models written from the routed database with extracted
-       parasitics, at SS 0.63 V 100 C and at FF
-   * - Netlist
-     - Verilog of the routed database, without supply pins
-   * - SPEF
-     - Parasitics extracted from the routed database
-   * - SDC
-     - The block's constraints, one file for each mode (functional and
-       shift)
-   * - Offset table
-     - Every scheduled clock offset, with the register or macro pin, the
-       offset, the path it serves and the reason
-
-The views are built from a clean checkout by the Makefile target
-``handoff``, which runs the flow to the routed database if needed and
-writes the views to ``build/handoff/``. Each Liberty view is written in a
-session that loads only its own corner, so that the fast view carries no
-slow-corner delays, and from constraints without the ports' driving
-cells.
+Timing inside and across the block
+-----------------------------------
 
 The block is flat: it holds no partition of its own, so there is no
 hierarchy inside it to time across, and its sign-off times the whole routed
 netlist flat with its extracted parasitics. Timing across the chip's
 hierarchy, with the four instances, is the chip's analysis. The block's
-worst hold slack at FF is +8.4 ps in sign-off run 3. Note that flat timing
-at a top level can read hold inside a block a few picoseconds worse than
-the block's own analysis does.
+worst hold slack at FF is +7.6 ps in sign-off run 5. Note that flat
+timing at a top level can read hold inside a block a few picoseconds worse
+than the block's own analysis does.
+
+Estimates and what was not checked
+----------------------------------
+
+* Every path, power and IR figure through an SRAM rests on the kit's
+  typical-only macro views with a 10% derate, and on the specification's
+  macro power. They are estimates. ``runs/sram_sensitivity.rst`` times the
+  SRAM paths with the macros slowed by the kit's standard-cell SS-to-TT
+  ratio. This is also an estimate, and every SRAM path has +52.0 ps or more
+  in it on layout run 19.
+* No typical-corner view is handed off.
+* The views were read back on the hand-off netlist and SPEF in OpenSTA
+  (``runs/handoff_views.rst``). No chip top has read them, and they were not
+  compared with flat timing of the block inside a top.
+* The IR analysis assumes the 20 um rail pitch above. The chip's own drop is
+  not included.
 
 GDS, netlists, SPEF and the routed database are not committed. Which tool
-runs each step is listed in tools/README.rst. The views come from layout
-run 9, the database that sign-off run 3 passed, and ``make handoff`` on
-the same commit rebuilds them.
+runs each step is listed in tools/README.rst.

@@ -24,7 +24,7 @@ clock was added in run 12.
 The first build of the offsets (run 10) padded each sink with whole delay
 cells and overshot the data macros' +15 ps target by up to 13 ps. From run
 11 on, the buffer's strength and threshold voltage trim the last few ps, and
-every sink lands within 3 ps of its target at the tree stage.
+every sink lands within about 3 ps of its target at the tree stage.
 
 Faults found on the way
 -----------------------

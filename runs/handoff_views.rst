@@ -225,3 +225,31 @@ the mean clock arrival in the four measuring sessions, which run side by
 side on one thread each. The views' arcs were not compared with flat timing
 of the block, and no top level has read them yet. The TT corner is not
 handed off.
+
+Release database
+----------------
+
+``make signoff`` of the release commit wrote the hand-off from layout run 21
+and read its constraints back in the same run, after sign-off run 5::
+
+    readback: func  SS setup worst     49.0  from inputs    150.5  to outputs    145.1  (23340 endpoints)
+    readback: func  FF hold  worst      9.4  from inputs     15.6  to outputs     40.3  (23338 endpoints)
+    readback: shift SS setup worst   3818.7  from inputs   3818.7  to outputs   3818.7  (23340 endpoints)
+    readback: shift FF hold  worst      9.4  from inputs     14.0  to outputs     40.3  (23340 endpoints)
+
+=====  =====  ======  ===============  ===================
+Mode   Check  Corner  Sign-off run 5   Read-back, hand-off
+                                       SPEF
+=====  =====  ======  ===============  ===================
+func   setup  SS      +52.7            +49.0
+func   hold   FF      +7.6             +9.4
+shift  setup  SS      +3820.6          +3818.7
+shift  hold   FF      +7.6             +9.4
+=====  =====  ======  ===============  ===================
+
+Every figure is within 3.7 ps of the sign-off's. The gap is the difference
+between the flow's SPEF, which the hand-off carries, and the sign-off's own
+extraction, as on layout run 9. ``make handoff-check`` passed on the same
+views with its 50 stated exceptions, and ``make handoff-check-bad`` failed on
+both bad views of layout run 19, whose views are the same but for one net
+name.

@@ -6,16 +6,16 @@ porrima,bench_hit_cycles_per_line,2
 porrima,bench_hit_latency_cycles,9
 porrima,bench_repeat_cycles_per_line,2
 porrima,bench_sliding_cycles_per_line,2
-porrima,cell_area_um2,9355.62
+porrima,cell_area_um2,9184.92
 porrima,core_area_um2,31728.4
 porrima,die_area_um2,33319.4
 porrima,excepted_endpoints,4
 porrima,exceptions,9
-porrima,hold_slack_ns,0.008425
+porrima,hold_slack_ns,0.007565
 porrima,max_delays_ns,3.75
 porrima,period_ns,1.25
-porrima,power_mw,54.6777
-porrima,setup_slack_ns,0.064022
-porrima,synth_cells,46393
+porrima,power_mw,54.888
+porrima,setup_slack_ns,0.052651
+porrima,synth_cells,46251
 porrima,timed_endpoints,46680
-porrima,wire_length_um,781731
+porrima,wire_length_um,771200

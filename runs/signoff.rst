@@ -2,14 +2,15 @@ Sign-off runs
 =============
 
 The whole sign-off (``make signoff-run``, every check of ``signoff`` in modes
-``func`` and ``shift`` at SS, TT and FF) has run five times. Sign-off run 3,
-on layout run 9, ended in SIGNOFF PASS, and its figures are in
-``runs/signoff.csv``, which ``signoff --record`` wrote. Runs 1 and 2 passed
-every check that finished, but were stopped while the timing audit behind
-the checks ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` was still
-running. That audit takes about two seconds a port on the 512-bit data ports,
-and in run 3 it took about 2 hours 24 minutes of the run's 2 hours 43
-minutes, with the two modes side by side.
+``func`` and ``shift`` at SS, TT and FF) has run five times. Sign-off run 5,
+on layout run 21 of release 1.0, ended in SIGNOFF PASS within one
+``make signoff`` from a clean checkout, and its figures are in
+``runs/signoff.csv``, which ``signoff --record`` wrote. Run 3 passed as well,
+on layout run 9. Runs 1 and 2 passed every check that finished, but were
+stopped while the timing audit behind the checks ``sdc``, ``constrained``,
+``exceptions`` and ``clocks`` was still running, and run 4 was stopped on a
+netlist fault that it found. That audit takes about two hours, with the two
+modes side by side.
 
 Sign-off run 1
 --------------
@@ -227,3 +228,85 @@ the net was renamed ``test_mode_buffered`` in commit ``9599a26``, and
 The checks that had passed (lock, placement, size, grid, design, bench,
 LVS, coverage, electrical, slack, corners, macros, routing, DRC, mutants)
 are repeated by that run.
+
+Sign-off run 5
+--------------
+
+Layout run 21, which ``make signoff`` built from a clean checkout of the
+release commit ``9599a26``, placed beside the locked limits, with an empty
+build folder. The run took 2 hours 19 minutes and ended with exit 0:
+synthesis to the hand-off took 15 minutes, the sign-off 2 hours 2 minutes
+(its timing audit about 2 hours), and the project's checks, the four-state
+reset check, the hand-off view check and the read-back of the hand-off
+constraints the rest. The layout is run 19's but for the name of the
+``test_mode`` buffer's net.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          22 of 22 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS porrima: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================================  ===================  ==================
+Figure                                     Run 3 (layout 9)     Run 5 (layout 21)
+=========================================  ===================  ==================
+Worst setup, func, SS                      +64.0 ps             +52.7 ps
+Worst setup, shift, SS                     +3,777 ps            +3,821 ps
+Worst hold, func and shift, FF             +8.4 ps              +7.6 ps
+Port skew, worst of both modes             20.5 ps              26.8 ps
+Clock slew, worst                          30.8 ps              29.7 ps
+IR drop, VDD and VSS                       2.64%, 2.78%         2.64%, 2.78%
+Coverage, lines and branches               100% (484), 100%     100% (483), 100%
+                                           (263)                (261)
+Mutants caught, all and control            29 of 30, all        29 of 30, all
+Power, workload run, TT                    54.7 mW              54.9 mW
+Die area                                   not a goal           33,319.4 um2
+Router violations, DRC outside stock       none, none           none, none
+=========================================  ===================  ==================
+
+The goals check now holds the die area as well as the all-hit latency
+(9 cycles) and rate (2 cycles a line). The mutant survivor is the one of
+runs 2 and 3, with the same reasoning. Power and IR rest on the
+specification's SRAM power and the typical-only SRAM views, so they are
+estimates.
+
+The project's checks then passed on the same database: outline (56.45%,
+aspect 1.5000), clock tree (insertion 344.3 ps, skew 56.7 ps), offsets (3
+rows, 6 pins, largest 60.1 ps, worst difference from its row 3.2 ps), hold
+share (4.20%), Vt share (SLVT 8.70%) and the scan shift through all 16
+chains. The four-state reset check passed, ``make handoff-check`` passed with
+50 stated exceptions, and the hand-off constraints read back within 3.7 ps
+of the sign-off (``runs/handoff_views.rst``). ``runs/signoff.csv`` is this
+run's record.
