@@ -231,7 +231,7 @@ that of a model run is from ``make model``.
      - passes: ``make signoff`` of the release commit ended with exit 0
        and SIGNOFF PASS (sign-off run 5)
    * - LR7
-     - The hand-off constraints sourced a helper from the sign-off
+     - The hand-off constraints sourced port budget procedures from the sign-off
        installation, and the merged flow constraints mixed both modes, so
        another team's tools could not load them.
      - medium
