@@ -4,7 +4,10 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 CORES ?= 8
-SIGNOFF_CONFIG := signoff/porrima.toml
+
+# sign-off level: porrima (800 MHz) or porrima_900 (900 MHz)
+LEVEL ?= porrima
+include flow/levels.mk
 
 .PHONY: all ci model bench function signoff signoff-run power-sources help
 
@@ -34,14 +37,14 @@ bench:
 
 # function checks of the sign-off
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # landing checks
 ci: function place equivalence early check-floorplan check-floorplan-bad reset-sim reset-sim-bad
 
 # feed points of the IR-drop check, from the final DEF
 power-sources:
-	python3 scripts/power_sources.py build/layout/results/asap7/porrima/base/6_final.def signoff/power_sources.toml
+	python3 scripts/power_sources.py $(BUILD)/layout/results/asap7/porrima/base/6_final.def $(POWER_SOURCES)
 
 # every stage from a clean checkout to GDS, then the sign-off and the project's own checks
 # The project's checks run even when the sign-off finds a miss; the target
@@ -55,4 +58,4 @@ signoff: final handoff
 
 # the whole sign-off, its figures recorded in runs/signoff.csv
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --record --out build/signoff/porrima
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --record --out $(BUILD)/signoff/$(LEVEL)

@@ -3,8 +3,11 @@ source /opt/signoff/sdc.tcl
 
 # core_clk and cfg_clk
 # cfg_clk is divided from the same PLL outside the block and is edge aligned with core_clk, so the two are timed together.
-create_clock -name core_clk -period 1250 [get_ports core_clk]
-create_clock -name cfg_clk -period 2500 [get_ports cfg_clk]
+# The level sets the core period in ps (CORE_PERIOD), and cfg_clk runs at half that rate.
+set core_period $::env(CORE_PERIOD)
+set cfg_period [expr {2 * $core_period}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 60 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
@@ -38,36 +41,45 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 set_load 10 [get_ports {mem_req_valid mem_req_addr[*] mem_req_tag[*] mem_resp_ready}]
 
+# Each port budget is the 800 MHz grade's share of its clock's period, rounded up to a whole ps.
+set host_input_budget [expr {(40 * $core_period + 99) / 100}]
+set host_output_budget [expr {(44 * $core_period + 99) / 100}]
+set memory_input_budget [expr {(52 * $core_period + 99) / 100}]
+set memory_output_budget [expr {(48 * $core_period + 99) / 100}]
+set cfg_input_budget [expr {(44 * $cfg_period + 99) / 100}]
+set cfg_output_budget [expr {(40 * $cfg_period + 99) / 100}]
+set scan_port_budget [expr {(50 * $core_period + 99) / 100}]
+
 # host request and response, west edge
 set core_outside [at_mean_arrival core_clk]
 set host_inputs [get_ports {host_req_valid host_req_addr[*] host_req_tag[*] host_req_write host_resp_ready}]
 set host_outputs [get_ports {host_req_ready host_resp_valid host_resp_data[*] host_resp_tag[*] host_resp_error}]
-set_input_delay {*}$core_outside -max 500 $host_inputs
+set_input_delay {*}$core_outside -max $host_input_budget $host_inputs
 set_input_delay {*}$core_outside -min 0 $host_inputs
-set_output_delay {*}$core_outside -max 550 $host_outputs
+set_output_delay {*}$core_outside -max $host_output_budget $host_outputs
 set_output_delay {*}$core_outside -min 0 $host_outputs
 
 # memory request and response, east edge
 set memory_inputs [get_ports {mem_req_ready mem_resp_valid mem_resp_data[*] mem_resp_tag[*]}]
 set memory_outputs [get_ports {mem_req_valid mem_req_addr[*] mem_req_tag[*] mem_resp_ready}]
-set_input_delay {*}$core_outside -max 650 $memory_inputs
+set_input_delay {*}$core_outside -max $memory_input_budget $memory_inputs
 set_input_delay {*}$core_outside -min 0 $memory_inputs
-set_output_delay {*}$core_outside -max 600 $memory_outputs
+set_output_delay {*}$core_outside -max $memory_output_budget $memory_outputs
 set_output_delay {*}$core_outside -min 0 $memory_outputs
 
 # AXI4-Lite control port on cfg_clk, south edge
 set cfg_outside [at_mean_arrival cfg_clk]
 set cfg_inputs [get_ports {cfg_awvalid cfg_awaddr[*] cfg_wvalid cfg_wdata[*] cfg_wstrb[*] cfg_bready cfg_arvalid cfg_araddr[*] cfg_rready}]
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp[*] cfg_arready cfg_rvalid cfg_rdata[*] cfg_rresp[*]}]
-set_input_delay {*}$cfg_outside -max 1100 $cfg_inputs
+set_input_delay {*}$cfg_outside -max $cfg_input_budget $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
-set_output_delay {*}$cfg_outside -max 1000 $cfg_outputs
+set_output_delay {*}$cfg_outside -max $cfg_output_budget $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # idle scan ports in functional mode
-set_input_delay {*}$core_outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max $scan_port_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $scan_port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # every data port against the tester clock, for shift
@@ -84,10 +96,10 @@ set_output_delay {*}$scan_outside -min 0 -add_delay [all_outputs]
 # resets
 # core_rst_n and cfg_rst_n are asynchronous to every clock and enter two-flop synchronizers in their own domains.
 # Bound the wire from core_rst_n to its first stage by one core_clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Skip hold from core_rst_n, which its synchronizer makes moot.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound the wire from cfg_rst_n to its first stage by one cfg_clk period.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 # Skip hold from cfg_rst_n, which its synchronizer makes moot.
 set_false_path -hold -from [get_ports cfg_rst_n]

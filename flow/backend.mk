@@ -1,10 +1,10 @@
 # Porrima layout targets after placement
 
-LAYOUT_WORK := build/layout
+LAYOUT_WORK := $(BUILD)/layout
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/porrima/base
 LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/porrima/base
 LAYOUT_STAMPS := $(LAYOUT_WORK)/stamps
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
 FINAL_GDS := $(LAYOUT_RESULTS)/6_final.gds
 
@@ -34,7 +34,7 @@ endef
 # detailed placement and clock tree, from a copy of the placed design
 cts: place
 	$(call layout_stage,cts,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	    flow/cts.tcl flow/post_cts.tcl flow/offsets.tcl signoff/offsets.csv $(LAYOUT_SCRIPTS),$(LAYOUT_RESULTS)/4_cts.odb, \
+	    flow/cts.tcl flow/post_cts.tcl flow/offsets.tcl $(OFFSET_TABLE) $(LAYOUT_SCRIPTS),$(LAYOUT_RESULTS)/4_cts.odb, \
 	    mkdir -p $(LAYOUT_RESULTS) && \
 	    cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/1_synth.sdc \
 	        $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_3_place_gp.odb $(LAYOUT_RESULTS)/ && \
@@ -47,9 +47,10 @@ route: cts
 
 # final database, DEF, parasitics and GDS
 final: route
-	$(call layout_stage,final,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_SCRIPTS),$(FINAL_GDS), \
+	$(call layout_stage,final,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/gds_without_time.py $(LAYOUT_SCRIPTS),$(FINAL_GDS), \
 	    $(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	    $(LAYOUT_MAKE) do-gds && \
+	    python3 flow/gds_without_time.py $(FINAL_GDS) && \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl)
 
 # hand-off views: constraints that stand alone, then timing views and abstract, one mode and corner a session
@@ -59,7 +60,7 @@ HANDOFF_WORK := $(LAYOUT_WORK)/handoff
 FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
 HANDOFF_INPUTS = $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl constraints/porrima_func.sdc constraints/porrima_shift.sdc \
     /opt/signoff/sdc.tcl scripts/handoff_constraints.sh scripts/clock_arrival.tcl scripts/corner_views.tcl scripts/write_handoff_sdc.tcl \
-    signoff/offsets.csv doc/offsets.rst $(LAYOUT_SCRIPTS)
+    $(OFFSET_TABLE) $(OFFSET_DOC) $(LAYOUT_SCRIPTS)
 HANDOFF_VIEWS = porrima_func_slow.lib porrima_func_fast.lib porrima_shift_slow.lib porrima_shift_fast.lib porrima.lef
 
 # One view session in the background: $(1) mode, $(2) corner
@@ -78,7 +79,7 @@ handoff: final
 	    cp $(FINAL_GDS) $(HANDOFF)/porrima.gds && \
 	    cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF)/porrima.v && \
 	    cp $(FINAL_SPEF) $(HANDOFF)/porrima.spef && \
-	    cp signoff/offsets.csv doc/offsets.rst $(HANDOFF)/)
+	    cp $(OFFSET_TABLE) $(OFFSET_DOC) $(HANDOFF)/)
 
 # hand-off views against the netlist, the floorplan and the routed DEF
 HANDOFF_CHECK = tclsh scripts/check_handoff.tcl

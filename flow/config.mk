@@ -44,3 +44,8 @@ export MAX_ROUTING_LAYER = M7
 
 # run
 export NUM_CORES = 8
+
+# settings of the 900 MHz grade
+ifeq ($(LEVEL),porrima_900)
+include $(dir $(lastword $(MAKEFILE_LIST)))porrima_900.mk
+endif

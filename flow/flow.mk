@@ -2,7 +2,7 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-FLOW_WORK := build/flow
+FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/porrima/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/porrima/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
@@ -11,13 +11,12 @@ SYNTH_DIR := $(FLOW_WORK)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/porrima.v
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.check.v
-SIGNOFF_CONFIG ?= signoff/porrima.toml
 
 FLOW_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base
-FLOW_SCRIPTS = tools/tools.mk flow/config.mk constraints/porrima_flow.sdc
+FLOW_SCRIPTS = tools/tools.mk flow/config.mk flow/levels.mk $(LEVEL_SETTINGS) constraints/porrima_flow.sdc
 
-.PHONY: synth synth-units floorplan place place-timing early equivalence check-floorplan check-floorplan-bad layout-picture
+.PHONY: synth synth-units floorplan place place-timing early equivalence check-floorplan check-floorplan-bad layout-picture pins-800
 
 # Run a stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command
@@ -62,13 +61,17 @@ floorplan: synth
 	        do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 # placement: first global placement, scan stitch, pins, global placement
-place: floorplan
-	$(call staged,place,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/check_flow.tcl flow/export_layout.tcl $(FLOW_SCRIPTS),$(PLACED_DEF), \
+place: floorplan $(PIN_SOURCE)
+	$(call staged,place,$(FLOW_RESULTS)/2_floorplan.odb $(PIN_PLACEMENT) flow/scan_stitch.tcl flow/pins.tcl flow/check_flow.tcl flow/export_layout.tcl $(FLOW_SCRIPTS),$(PLACED_DEF), \
 	    $(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_3_check | grep "^check:" && \
 	    LAYOUT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) CHECK_NETLIST=$(PLACED_NETLIST) \
 	        $(LAYOUT_BATCH) flow/export_layout.tcl > $(FLOW_LOGS)/3_3_export.log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/3_3_export.log; exit 1; })
+
+# the 800 MHz grade's placement, whose pins a later level takes
+pins-800:
+	$(MAKE) --no-print-directory LEVEL=porrima place
 
 # setup and hold at placement, with the worst endpoints
 place-timing: place
@@ -78,7 +81,7 @@ place-timing: place
 
 # sign-off's early checks on the placed layout
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # placed netlist against the RTL, with scan held off
 equivalence: place

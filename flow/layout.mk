@@ -30,3 +30,8 @@ export OR_SEED = 7
 
 # run
 export NUM_CORES = 6
+
+# settings of the 900 MHz grade
+ifeq ($(LEVEL),porrima_900)
+include $(dir $(lastword $(MAKEFILE_LIST)))porrima_900.mk
+endif

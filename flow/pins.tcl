@@ -48,3 +48,9 @@ set_io_pin_constraint -region right:[expr {$band_top + 2.0}]-[expr {$die_height 
 # south edge, west of the data line band: control port, clocks, resets and scan
 set_io_pin_constraint -region bottom:1.0-[expr {$band_left - 2.0}] \
     -pin_names [port_names {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rvalid cfg_rready cfg_rdata* cfg_rresp* core_clk cfg_clk scan_clk core_rst_n cfg_rst_n test_mode scan_en scan_in* scan_out*}]
+
+# Place every pin where the 800 MHz grade has it, for a level that must keep its pin shapes.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+    puts "pins: taking every pin from $::env(PIN_PLACEMENT)"
+    source $::env(PIN_PLACEMENT)
+}

@@ -1,10 +1,9 @@
 # Project checks on a layout database
 
-CHECK_DEF ?= build/layout/results/asap7/porrima/base/6_final.def
-START_DEF ?= build/flow/results/asap7/porrima/base/3_3_place_gp.def
-OFFSET_TABLE ?= signoff/offsets.csv
+CHECK_DEF ?= $(BUILD)/layout/results/asap7/porrima/base/6_final.def
+START_DEF ?= $(BUILD)/flow/results/asap7/porrima/base/3_3_place_gp.def
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-CHECK_WORK := build/checks
+CHECK_WORK := $(BUILD)/checks
 CHECK_LAYOUT = openroad -threads 1 -no_init -no_splash -exit
 CHECK_NAMES := outline clock-tree offsets hold-share vt-share scan-shift
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -115,10 +114,10 @@ project-checks-bad:
 	@echo "project-checks-bad: PASS, every check fails on its bad input"
 
 # Path groups and the SRAM what-if on a routed layout folder
-TIMING_LAYOUT ?= build/layout
+TIMING_LAYOUT ?= $(BUILD)/layout
 TIMING_THREADS ?= 3
-PATH_GROUPS_WORK ?= build/path_groups
-SRAM_WHATIF_WORK ?= build/sram_whatif
+PATH_GROUPS_WORK ?= $(BUILD)/path_groups
+SRAM_WHATIF_WORK ?= $(BUILD)/sram_whatif
 SRAM_SLEW ?= 20
 SRAM_LOAD ?= 2
 TIMING_OWN_LINES := ^(path_groups|sram_whatif|timing_groups|FAIL)

@@ -15,10 +15,12 @@ gds = "build/layout/results/asap7/porrima/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/porrima_func.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/porrima_shift.sdc"]
+vars = { CORE_PERIOD = "1250" }
 
 # SRAM macros: kit views, the project's own behavioural models
 [[macro]]
