@@ -23,7 +23,11 @@ if {[info exists ::env(PATH_GROUPS_EXTRA)] && $::env(PATH_GROUPS_EXTRA) ne ""} {
     source $::env(PATH_GROUPS_EXTRA)
 }
 
-load_routed $results $sdc
+if {[info exists ::env(PATH_GROUPS_STAGE)] && $::env(PATH_GROUPS_STAGE) eq "placed"} {
+    load_placed $results $sdc
+} else {
+    load_routed $results $sdc
+}
 check_macros
 set groups [resolve_groups]
 
@@ -90,7 +94,11 @@ foreach group $groups {
 set csv [open $reports/path_groups.csv w]
 set text [open $reports/path_groups.txt w]
 puts $csv "id,kind,label,setup_ss_ps,endpoints_ss,logic_depth,hold_ff_ps,endpoints_ff,setup_startpoint,setup_endpoint,hold_startpoint,hold_endpoint"
-puts $text "Path groups on $results (functional mode, propagated clocks, SPEF)"
+set timing "propagated clocks, SPEF"
+if {[info exists ::env(PATH_GROUPS_STAGE)] && $::env(PATH_GROUPS_STAGE) eq "placed"} {
+    set timing "ideal clocks, wires estimated from placement"
+}
+puts $text "Path groups on $results (functional mode, $timing)"
 puts $text "Setup at SS and hold at FF, each in a session of its own. Depth counts the cells between launch and capture on the worst setup path."
 foreach {section heading} {group "Groups" macro "Paths out of and into each SRAM instance"} {
     puts $text "\n$heading\n"

@@ -122,7 +122,7 @@ SRAM_SLEW ?= 20
 SRAM_LOAD ?= 2
 TIMING_OWN_LINES := ^(path_groups|sram_whatif|timing_groups|FAIL)
 
-.PHONY: path-groups path-groups-bad sram-whatif
+.PHONY: path-groups path-groups-placed path-groups-bad sram-whatif
 
 # Run a script in one corner's session on TIMING_LAYOUT: $(1) script, $(2) corner, $(3) report folder, $(4) log name,
 # $(5) further variables for the script
@@ -137,9 +137,13 @@ endef
 
 path-groups:
 	@mkdir -p $(PATH_GROUPS_WORK) && rm -f $(PATH_GROUPS_WORK)/path_groups*
-	$(call timing_session,path_groups,slow,$(PATH_GROUPS_WORK),path_groups_slow,PATH_GROUPS_EXTRA=$(PATH_GROUPS_EXTRA))
-	$(call timing_session,path_groups,fast,$(PATH_GROUPS_WORK),path_groups_fast,PATH_GROUPS_EXTRA=$(PATH_GROUPS_EXTRA))
+	$(call timing_session,path_groups,slow,$(PATH_GROUPS_WORK),path_groups_slow,PATH_GROUPS_EXTRA=$(PATH_GROUPS_EXTRA) $(PATH_GROUPS_SETTINGS))
+	$(call timing_session,path_groups,fast,$(PATH_GROUPS_WORK),path_groups_fast,PATH_GROUPS_EXTRA=$(PATH_GROUPS_EXTRA) $(PATH_GROUPS_SETTINGS))
 	@cat $(PATH_GROUPS_WORK)/path_groups.txt
+
+# the same groups on the placed design, with ideal clocks
+path-groups-placed:
+	$(CHECK_MAKE) path-groups TIMING_LAYOUT=$(FLOW_WORK) PATH_GROUPS_WORK=$(BUILD)/path_groups_placed PATH_GROUPS_SETTINGS=PATH_GROUPS_STAGE=placed
 
 sram-whatif:
 	@mkdir -p $(SRAM_WHATIF_WORK) && rm -f $(SRAM_WHATIF_WORK)/sram_whatif* $(SRAM_WHATIF_WORK)/ratio*

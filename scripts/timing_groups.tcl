@@ -115,6 +115,23 @@ lappend path_groups [list id h.core_to_cfg kind group type {} \
     from {clocks core_clk} to {clocks cfg_clk}]
 
 # Read the database, the functional constraints and the parasitics of this session's corner
+proc load_placed {results sdc} {
+    set database $results/3_3_place_gp.odb
+    require_file $database "placed database"
+    require_file $sdc "constraints"
+
+    source $::env(SCRIPTS_DIR)/util.tcl
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $database
+    puts "timing_groups: read $database"
+
+    # Time with ideal clocks and wires estimated from placement, before any tree
+    read_sdc $sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "timing_groups: ideal clocks, parasitics estimated from placement"
+}
+
 proc load_routed {results sdc} {
     set database $results/6_final.odb
     set parasitics $results/6_final.spef
@@ -314,6 +331,9 @@ proc report_worst {group result delay title report} {
 # Identity of the database, so that sessions on different layouts are never merged
 proc database_stamp {results} {
     set database $results/6_final.odb
+    if {[info exists ::env(PATH_GROUPS_STAGE)] && $::env(PATH_GROUPS_STAGE) eq "placed"} {
+        set database $results/3_3_place_gp.odb
+    }
     return "[file normalize $database] [file size $database] [file mtime $database]"
 }
 
