@@ -13,6 +13,15 @@ set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 60 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_clock_uncertainty -setup 60 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
+# Repair the crossings for the cfg_clk skew that the chip may bring, where the level sets CROSSING_MARGIN.
+# Sign-off times the crossings with the plain uncertainty, so the margin is left over for the skew at the pins.
+if {[info exists ::env(CROSSING_MARGIN)] && $::env(CROSSING_MARGIN) > 0} {
+    foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+        set_clock_uncertainty -setup [expr {60 + $::env(CROSSING_MARGIN)}] -from [get_clocks $launch] -to [get_clocks $capture]
+        set_clock_uncertainty -hold [expr {10 + $::env(CROSSING_MARGIN)}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
+
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 60 [get_clocks scan_clk]

@@ -12,6 +12,7 @@ LEVEL_SETTINGS :=
 UTILIZATION_TARGET := 56.0
 export PIN_PLACEMENT :=
 PIN_SOURCE :=
+export CROSSING_MARGIN := 0
 else ifeq ($(LEVEL),porrima_900)
 BUILD := build/porrima_900
 export CORE_PERIOD := 1111
@@ -22,6 +23,7 @@ LEVEL_SETTINGS := flow/porrima_900.mk
 UTILIZATION_TARGET := reported
 export PIN_PLACEMENT := $(CURDIR)/build/flow/results/asap7/porrima/base/3_2_place_iop.tcl
 PIN_SOURCE := pins-800
+export CROSSING_MARGIN := 25
 else
 $(error LEVEL is porrima or porrima_900, not '$(LEVEL)')
 endif

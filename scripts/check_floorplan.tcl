@@ -21,6 +21,12 @@ proc microns {value} {
 # Rules
 set utilization_target 56.0
 set utilization_tolerance 1.0
+
+# A level whose outline is another grade's reports its utilization and is not held to the target.
+set utilization_held 1
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) eq "reported"} {
+    set utilization_held 0
+}
 set aspect_target 1.5
 set side_gap 10.0
 set pin_channel 12.0
@@ -106,9 +112,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {max(1e-6, ($core_right - $core_left) * ($core_top - $core_bottom))}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), wanted %.1f%% within %.1f" \
-        $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
+if {!$utilization_held} {
+    puts [format "NOTE utilization: %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), reported and not held, because the outline is fixed" \
+        $utilization $cell_area $macro_area $core_area]
+} else {
+    report utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), wanted %.1f%% within %.1f" \
+            $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
+}
 report placement [expr {$unplaced == 0}] "$placed instances placed, $unplaced not"
 
 # macros: regions and orientations

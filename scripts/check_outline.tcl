@@ -6,6 +6,12 @@ set utilization_target 56.0
 # The outline is frozen while the netlist still changes a little (scan swap, port buffers, later syntheses),
 # so the start may drift by up to one point, about 300 um2 or 4% of the cell area.
 set utilization_tolerance 1.0
+
+# A level whose outline is another grade's reports its utilization and is not held to the target.
+set utilization_held 1
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) eq "reported"} {
+    set utilization_held 0
+}
 set aspect_target 1.5
 
 set failures 0
@@ -111,8 +117,12 @@ if {$found != $listed} {
 set utilization [expr {100.0 * ($start_cells + $start_macros) / $core_area}]
 puts [format "placement start: %d instances, cells %.1f um2, macros %.1f um2" $found $start_cells $start_macros]
 puts [format "FIGURE utilization_pct %.2f" $utilization]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% at the start of placement, wanted %.1f%% within %.1f" $utilization $utilization_target $utilization_tolerance]
+if {$utilization_held} {
+    verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+        [format "%.2f%% at the start of placement, wanted %.1f%% within %.1f" $utilization $utilization_target $utilization_tolerance]
+} else {
+    puts [format "note utilization: %.2f%% at the start of placement, reported and not held, because the outline is fixed" $utilization]
+}
 
 if {$failures} {
     puts "FAIL check_outline: $failures target(s) missed"
