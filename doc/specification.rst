@@ -17,6 +17,7 @@ for hold. The controller carries four instances, one per DDR5 channel pair.
 What you can see at the ports and registers, including the ordering rules,
 is given in the Porrima-SGE interface. This document gives the structure
 that implements it, the floorplan and the clock, reset, scan and power plans.
+The 900 MHz grade of the block is given in Speed grade 900 MHz.
 
 The design is planned, not built. Figures marked "planned" come from this
 plan. Measured figures are added from the runs once they exist.
@@ -863,3 +864,276 @@ hold-buffer share, the SLVT share, the scan-shift simulation through every
 chain and the four-state reset simulation are measured by the project's own
 scripts. Everything else is judged by ``signoff``. Which tool runs each step
 of the flow is listed in tools/README.rst.
+
+Speed grade 900 MHz
+-------------------
+
+The block has a second speed grade, ``porrima_900``, which runs ``core_clk``
+at 900 MHz. Controllers for DDR5-7200 run their memory-side logic at
+900 MHz, where those for DDR5-6400 run it at 800 MHz. The grade is built from
+the same RTL as the 800 MHz grade and does the same thing. It has the same
+outline and the same signal and supply pin shapes, so that either grade can
+be placed in one chip floorplan. It is signed off as a level of its own,
+``porrima_900``, against its own locked limits, and that sign-off holds its
+pins and outline to the final layout of the 800 MHz grade.
+
+The figures of this section are planned. Measured figures are added once the
+grade has been built.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the same in both grades:
+
+* The RTL and its function, ``LANES`` = 8, and the names of the clocks,
+  modes and ports.
+* The outline of 149.040 by 223.560 um, the signal pins and the M7 supply
+  straps.
+* The uncertainties, the derates (5% OCV, and 10% on the typical-only SRAM
+  views) and the corners.
+* The targets of Clock tree and Other targets, except the starting
+  utilization, and the testbench's latency and rate goals.
+* The IR limit of 3% on each rail and the feed points at one VDD and one VSS
+  M8 rail every 20 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Item
+     - 800 MHz grade
+     - 900 MHz grade
+   * - ``core_clk`` period
+     - 1,250 ps
+     - 1,111 ps
+   * - ``cfg_clk`` period
+     - 2,500 ps, edge-aligned, synchronous 1:2
+     - 2,222 ps, edge-aligned, synchronous 1:2
+   * - ``scan_clk`` period
+     - 10,000 ps
+     - 10,000 ps
+   * - Port budgets
+     - Timing budgets
+     - The same share of the period, in the table below
+   * - SRAM power for IR
+     - 28 mW
+     - 31.5 mW
+   * - Starting utilization
+     - 56% within 1%, held by the floorplan check
+     - Follows from the fixed outline, and is reported
+   * - Clock tree and schedule
+     - Nominal arrival near 316 ps, three offsets
+     - Built for this grade, nominal arrival at most 250 ps
+   * - Offset table
+     - ``signoff/offsets.csv``
+     - ``signoff/offsets_900.csv``, with a clock offsets document of its own
+   * - M5 and M6 straps and vias
+     - As in Power
+     - Denser or wider on both rails
+
+Port budgets
+~~~~~~~~~~~~
+
+The host fabric and the memory controller are built for the same speed
+grade as the block, so every port keeps the share of the period that it has
+in the 800 MHz grade. The constraints of both grades compute each budget from
+one setting, the core period in whole ps (``CORE_PERIOD``), with ``cfg_clk``
+at twice it. A budget is (share x period + 99) / 100 in integer ps, which
+rounds up, so that the block is never timed against less than its share. The
+800 MHz values come out unchanged. The inside budget is the period less the
+budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 16 14 14
+
+   * - Ports
+     - Clock
+     - Share
+     - 800 MHz (ps)
+     - 900 MHz exact (ps)
+     - 900 MHz constraint (ps)
+     - 900 MHz inside (ps)
+   * - ``host_*`` in
+     - core_clk
+     - 40%
+     - 500
+     - 444.4
+     - 445
+     - 636
+   * - ``host_*`` out
+     - core_clk
+     - 44%
+     - 550
+     - 488.84
+     - 489
+     - 592
+   * - ``mem_*`` in
+     - core_clk
+     - 52%
+     - 650
+     - 577.72
+     - 578
+     - 503
+   * - ``mem_*`` out
+     - core_clk
+     - 48%
+     - 600
+     - 533.28
+     - 534
+     - 547
+   * - ``cfg_*`` in
+     - cfg_clk
+     - 44%
+     - 1,100
+     - 977.68
+     - 978
+     - 1,184
+   * - ``cfg_*`` out
+     - cfg_clk
+     - 40%
+     - 1,000
+     - 888.8
+     - 889
+     - 1,273
+
+In functional mode the idle scan ports carry half a core period, 556 ps
+(625 ps at 800 MHz). In shift mode every port keeps 3,000 ps against
+``scan_clk``. Each reset input is bounded by one period of its own clock,
+1,111 ps for ``core_rst_n`` and 2,222 ps for ``cfg_rst_n``. Minimum delays,
+drive and loads are those of Timing budgets.
+
+Power for IR
+~~~~~~~~~~~~
+
+The IR analysis scales the SRAM power of Power by 900/800.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Load
+     - Power (planned)
+     - Where
+   * - ``fakeram_256x128`` (4)
+     - 4.5 mW each, 18 mW
+     - South band
+   * - ``fakeram7_256x34``
+     - 2.25 mW
+     - South band
+   * - ``fakeram7_64x256`` (2)
+     - 4.5 mW each, 9 mW
+     - North band
+   * - ``fakeram7_64x28``
+     - 2.25 mW
+     - North band
+   * - Macros in all
+     - 31.5 mW, 20.25 mW of it in the south band
+     -
+
+Scaled the same way, the 800 MHz grade's drop of 2.64% on VDD and 2.78% on
+VSS becomes about 2.97% and 3.13%, which leaves VDD just under its limit
+and VSS over it. The M7 straps are the block's supply pins and must not change, so
+the M5 and M6 straps are made denser or wider on both rails, with more vias
+between the layers. The south band is checked first, as in the
+800 MHz grade.
+
+Expected misses
+~~~~~~~~~~~~~~~
+
+At 900 MHz every path bounded by one core period loses 139 ps. The table
+takes that from the path groups of the 800 MHz grade's layout run 19, at SS.
+Paths that start or end at an SRAM pin are estimates, as in that grade.
+The ports lose less, because their budgets shrink with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Path
+     - Group
+     - 800 MHz (ps)
+     - 900 MHz (ps)
+   * - Whole block
+     - all
+     - +48.6
+     - -90
+   * - Window table, ``cfg_clk`` to ``core_clk``
+     - h.cfg_to_core
+     - +48.6
+     - -90
+   * - Index line register to the address generators
+     - d.line
+     - +60.8
+     - -78
+   * - Into the merge table
+     - f.in
+     - +80.9
+     - -58
+   * - Out of the merge table
+     - f.out
+     - +69.0
+     - -70
+   * - Lookup return into the data tag address
+     - c.address
+     - +69.0
+     - -70
+   * - Lookup return into the D0 address
+     - e.fakeram_256x128.address
+     - +97.5
+     - -41
+   * - Lookup return into the D1, D2 and D3 addresses
+     - e.fakeram_256x128.address
+     - +117.9, +123.7, +131.1
+     - -21, -15, -8
+   * - Data tag read side
+     - c.read
+     - +253.3
+     - +114
+   * - Data macros through the crossbar
+     - a
+     - +251.3
+     - +112
+   * - Ports, with the budgets above
+     - g
+     - +148.2 to +196.6
+     - +9 to +125
+
+The window-table path must also keep 25 ps for the skew that the block
+tolerates between ``cfg_clk`` and ``core_clk`` at the pins, so it misses by
+115 ps against that. The tolerance is the same +-25 ps as in the 800 MHz
+grade, so that one chip clock plan serves both grades, and the paths
+between the two clocks keep 25 ps of setup at SS and of hold at FF.
+
+Closure
+~~~~~~~
+
+The misses are closed by these means, in this order:
+
+1. Logic speed. Synthesis runs for 1,111 ps, and repair swaps cells to SLVT
+   before it upsizes them. The merge-table paths are met this way, because
+   a late offset on a merge entry that feeds the tag address adds to the
+   tag macro's own offset, one for one.
+2. A shorter tree. The nominal arrival is brought to at most 250 ps, so that
+   the late offsets fit under the 350 ps insertion limit. The ``cfg_clk``
+   tree is balanced to it.
+3. The clock schedule. The data tag macro is clocked late, and each data
+   macro gets a late offset of its own, sized by its own address path. The
+   crossbar side, at about +112 ps, pays for it. Merge entries that feed the tag address
+   carry no late offset.
+4. Hold at FF behind the late offsets, with buffers on the short inputs of
+   the address and write data muxes, under 10% of standard-cell area.
+5. The power grid, as given in Power for IR above.
+
+The lookup return into the tag address needs the tag macro clocked about
+90 ps late, or about 97 ps once the delay cells carry OCV. At a nominal
+arrival of 250 ps that puts the tag macro at 347 ps. At FF the same offset is about 45 ps, which takes the hold
+slack into the tag address from +24.8 ps to about -20 ps, and the late data
+macros take hold into the write data to about -5 ps on up to 512 pins.
+
+Utilization follows from the outline, which is fixed for both grades. The
+800 MHz grade started at 56.45%, and synthesis at 1,111 ps and sizing can
+take the 900 MHz grade past 57%. Its floorplan check therefore checks the
+outline, the pins, the keep-outs, the layers and the scan chains, and
+reports the utilization without holding it to 56%. The hold-buffer and SLVT
+limits of Other targets bound the growth.
