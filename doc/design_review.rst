@@ -8,7 +8,9 @@ requirements and the plan alone, took concrete cases through the plan step
 by step and kept only faults that it could show with a failing case. Every
 finding was fixed in the plan, and the specification carries the fix. A
 second reading of the revised plan found the three cases SR1 to SR3. A
-reading of the landed design after sign-off run 3 found LR1 to LR10.
+reading of the landed design after sign-off run 3 found LR1 to LR10. The
+findings on the plan of the 900 MHz speed grade, SG1 to SG5, and LR11 on the
+hand-off constraints are given in Speed grade 900 MHz.
 
 Testbench runs are named by their ``+test=`` argument. The protocol models
 run with ``make model``. Layout checks are named by the layout run of the
@@ -283,3 +285,98 @@ platform's behavioural SRAM models merge a write into the stored word, and
 two of the four macro types have none, so the project writes its own
 models. One outstanding index read makes a sweep of index misses slow, which
 the requirements leave open.
+
+Speed grade 900 MHz
+-------------------
+
+The plan of the 900 MHz grade, ``porrima_900``, was read against its locked
+limits and against the results of the 800 MHz grade. Its slack figures are
+estimates, those of the 800 MHz grade's layout run 19 less 139 ps, the
+difference of the two core periods. Each row stays open until the runs of
+the grade exist. LR11 was found on the 800 MHz grade's hand-off constraints
+and its fix applies to both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - SG1
+     - The lookup return into the data tag address misses by about 70 ps at
+       900 MHz. The tag macro must then be clocked about 90 ps late, or
+       about 97 ps with OCV on the delay cells. At a nominal arrival of
+       260 ps the tag macro arrives at 350 to 357 ps, over the insertion
+       limit, and a late merge entry that feeds the tag address adds to
+       that one for one. At FF the offset is about 45 ps, which takes hold
+       into the tag address from +24.8 ps to about -20 ps.
+     - high
+     - A nominal arrival of at most 250 ps, with the tag macro's offset
+       stated. No late offset on merge entries that feed the tag address,
+       whose paths are met by logic speed. Hold buffers on the short
+       inputs of the address mux.
+     - Clock-tree check (insertion, skew, offsets) on the routed database
+       of the 900 MHz grade, path groups at SS and FF
+     - open
+   * - SG2
+     - The plan's list of misses left out the lookup return into the data
+       macro addresses, at -41 ps on D0 and -21, -15 and -8 ps on D1 to
+       D3. Late data macro clocks that close them take hold into the write
+       data at FF to about -5 ps, on up to 512 pins.
+     - medium
+     - The paths are listed in the specification. Each data macro gets a
+       late offset of its own, paid for by the crossbar side (+112 ps),
+       and the hold cost of each is counted.
+     - Path groups by macro at SS and FF, offset table with the hold cost
+       of each row
+     - open
+   * - SG3
+     - Scaled by 900/800, the IR drop comes to about 2.97% on VDD and
+       3.13% on VSS, over the limit on VSS. Wider M7 straps would change
+       the supply pins, which both grades share.
+     - medium
+     - The M7 straps stay. The M5 and M6 straps and the vias are made
+       denser or wider on both rails.
+     - Sign-off IR check with the scaled SRAM power, and the check of pins
+       and outline against the 800 MHz grade's final layout
+     - open
+   * - SG4
+     - The integration notes tolerate ``cfg_clk`` 25 ps either way from
+       ``core_clk``, from +48.6 ps of cfg-to-core setup at 800 MHz. At
+       900 MHz that path is at -90 ps. Closing it to 0 ps would give the
+       chip a clock plan that serves one grade only.
+     - medium
+     - The 900 MHz grade tolerates the same 25 ps either way. The paths
+       between the two clocks keep 25 ps of setup at SS and of hold at FF,
+       and the ``cfg_clk`` tree comes down with the ``core_clk`` tree.
+     - Path groups h.cfg_to_core and h.core_to_cfg at SS and FF, integration
+       notes
+     - open
+   * - SG5
+     - The outline is fixed. The 800 MHz grade started at 56.45% against the
+       floorplan check's 56% within 1%. Synthesis at 1,111 ps and sizing can
+       take the 900 MHz grade's start past 57%, and the check would then
+       fail a grade whose outline it did not derive.
+     - medium
+     - The 900 MHz grade's utilization follows from the fixed outline and
+       is reported, not held to 56%. Vt swaps are preferred to upsizing.
+     - Floorplan check of the 900 MHz grade (outline, pins, keep-outs,
+       layers, chains) with the utilization reported
+     - open
+   * - LR11
+     - Read back at SS, the 800 MHz grade's functional hand-off SDC gives
+       -49.2 ps of hold on input paths (-57.8 ps in shift mode), because
+       its ``-min`` delays carry the FF clock arrival. Hold at SS on the
+       port paths can't be read from the hand-off.
+     - medium
+     - One hand-off SDC per mode and corner (``porrima_func_ss.sdc``,
+       ``porrima_func_ff.sdc``, ``porrima_shift_ss.sdc``,
+       ``porrima_shift_ff.sdc``), each with its own corner's arrivals.
+       Setup and hold are read back at both corners, each with its own
+       file.
+     - ``make handoff-readback`` on both grades
+     - open
