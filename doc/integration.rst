@@ -8,7 +8,9 @@ resets and scan on the south edge. Nothing connects on the north edge. The
 block routes on M1 to M7 and has its supply on M7, so you can route the
 chip's M8 and above over it. Ports and registers are specified in the
 Porrima-SGE interface, and the floorplan in the Porrima-SGE specification,
-Floorplan.
+Floorplan. The block comes in two speed grades, 800 MHz and 900 MHz, with the
+same outline and pins. This page gives the 800 MHz grade, and Speed grade
+900 MHz below gives what differs in the other.
 
 The figures on this page come from layout run 21, which ``make signoff``
 built from a clean checkout of the release commit, and from sign-off run 5
@@ -50,11 +52,13 @@ routed database. ``make signoff`` runs it too, checks the views with
        through the four copies on ``scan_clk``
      - shift, SS and FF
      - ``make handoff``
-   * - ``porrima_func.sdc``, ``porrima_shift.sdc``
+   * - ``porrima_func_ss.sdc``, ``porrima_func_ff.sdc``,
+       ``porrima_shift_ss.sdc``, ``porrima_shift_ff.sdc``
      - Clocks, uncertainties, derates, case analysis, exceptions and every
-       port budget as a number against its clock port. Each sources
-       nothing and says what generated it.
-     - one mode each; ``-max`` delays for SS, ``-min`` delays for FF
+       port budget as a number against its clock port, with the clock
+       arrivals of one corner. Each sources nothing and says what generated
+       it.
+     - one mode and one corner each
      - ``make handoff``
    * - ``porrima.v``
      - Routed netlist, without supply pins
@@ -77,10 +81,16 @@ input setup and hold arcs. Clock-to-output and clock arcs carry no derate,
 so your own derate applies to them once. The release notes list the
 checksums of these files for the release run.
 
-Each SDC file is meant for setup at SS and hold at FF, because its ``-max``
-delays carry the SS clock arrival and its ``-min`` delays the FF arrival.
-Hold at SS read with these files is not meaningful on port paths. The
-kit's sequential Liberty gives each clock gate's clock arc a condition on
+Each SDC file holds one mode at one corner, and both its ``-max`` and its
+``-min`` delays carry that corner's clock arrival. Time setup and hold at SS
+with the SS file and both at FF with the FF file. ``make handoff-readback``
+reads every file back at its own corner, for setup and hold. Both grades are
+handed off this way. Release 1.0 handed off one SDC a mode
+(``porrima_func.sdc`` and ``porrima_shift.sdc``), whose ``-min`` delays carry
+the FF arrival, so hold at SS read with those two files is not meaningful on
+port paths.
+
+The kit's sequential Liberty gives each clock gate's clock arc a condition on
 ``SE`` that OpenSTA turns off once ``scan_en`` is held at 1, which stops
 ``scan_clk`` at every clock gate in shift mode. Read the sequential cells
 without that condition, as ``scripts/read_back_sdc.tcl`` does, or shift
@@ -206,8 +216,8 @@ Port timing
 The budgets below count from the mean clock arrival at the block's
 registers. Minimum delays are 0. Every port is registered at the pin, and
 those registers carry no scheduled offset. The hand-off SDC files give the
-same budgets as numbers against the clock pins, with the arrivals of layout
-run 21.
+same budgets as numbers against the clock pins, each with the clock arrivals
+of the routed database at its own corner.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +347,96 @@ hierarchy, with the four instances, is the chip's analysis. The block's
 worst hold slack at FF is +7.6 ps in sign-off run 5. Note that flat
 timing at a top level can read hold inside a block a few picoseconds worse
 than the block's own analysis does.
+
+Speed grade 900 MHz
+-------------------
+
+The 900 MHz grade, ``porrima_900``, is the same block built for a 900 MHz
+``core_clk``, for controllers of DDR5-7200 channels. Its outline, signal pins
+and M7 supply straps are those of the 800 MHz grade, so either grade fits
+the same chip floorplan. Its hand-off views are written to a folder of their
+own, with the same file names and the same cell name, ``porrima``, so the
+chip netlist does not change between grades. The grade is described in the
+Porrima-SGE specification, Speed grade 900 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Pin
+     - Frequency
+     - Source and relation
+   * - ``core_clk``
+     - 900 MHz
+     - Chip PLL
+   * - ``cfg_clk``
+     - 450 MHz
+     - Same PLL, divided outside the block, edge-aligned with ``core_clk``
+       at the pin, synchronous 1:2
+   * - ``scan_clk``
+     - 100 MHz
+     - Tester, used in scan shift only
+
+The grade tolerates ``cfg_clk`` up to 25 ps later or earlier than
+``core_clk`` at the pins, as the 800 MHz grade does, so one chip clock plan
+serves both grades.
+
+Each port budget is the 800 MHz grade's share of the period, rounded up to a
+whole ps. Drive, loads, minimum delays and uncertainties are those of Port
+timing. In functional mode the scan ports carry 556 ps each way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 16 30
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Share of the period
+   * - ``host_*``
+     - core_clk
+     - 445 ps
+     - 489 ps
+     - 40% in, 44% out
+   * - ``mem_*``
+     - core_clk
+     - 578 ps
+     - 534 ps
+     - 52% in, 48% out
+   * - ``cfg_*``
+     - cfg_clk
+     - 978 ps
+     - 889 ps
+     - 44% in, 40% out
+   * - ``scan_in``, ``scan_out``
+     - scan_clk
+     - 3,000 ps
+     - 3,000 ps
+     - shift mode, as at 800 MHz
+
+The IR analysis takes 4.5 mW for each ``fakeram_256x128`` and
+``fakeram7_64x256`` macro and 2.25 mW for each tag macro, 31.5 mW in all.
+It assumes the same feed points as the 800 MHz grade, one VDD and one VSS M8
+rail every 20 um over the block, and the same limit of 3% on each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Figure
+     - Limit
+     - Value
+   * - ``core_clk`` insertion delay at SS and FF
+     - At most 350 ps at SS
+     - not yet measured
+   * - Power from VDD and VSS in the workload run, and IR drop
+     - IR drop within 3% on each rail
+     - not yet measured
+   * - Clock offsets
+     - SRAM clock pins and merge-table flip-flops only, each within 120 ps
+       of nominal
+     - not yet measured
 
 Estimates and what was not checked
 ----------------------------------
