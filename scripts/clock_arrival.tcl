@@ -30,6 +30,9 @@ puts "arrival: $mode at $corner_name on $::env(HANDOFF_DEF), read in [expr {[clo
 
 # Constrain as sign-off does, with the tree built; the first at_mean_arrival propagates every clock
 set ::clock_tree_built 1
+if {[info exists ::env(CORE_PERIOD)]} {
+    set ::CORE_PERIOD $::env(CORE_PERIOD)
+}
 source constraints/porrima_$mode.sdc
 foreach clock [all_clocks] {
     if {![$clock is_propagated]} {

@@ -1,8 +1,9 @@
 #!/bin/bash
-# Stand-alone constraints of both modes
+# Stand-alone constraints of each mode and corner
 
 # scripts/handoff_constraints.sh DEF SPEF WORK OUTPUT: measures the clock arrivals on the routed layout,
-# one mode and corner a session side by side, then writes OUTPUT/porrima_MODE.sdc.
+# one mode and corner a session side by side, then writes OUTPUT/porrima_MODE_CORNER.sdc for each mode
+# at ss and ff.
 set -u
 if [ $# -ne 4 ]; then
     echo "usage: scripts/handoff_constraints.sh DEF SPEF WORK OUTPUT"
@@ -47,8 +48,10 @@ for mode in func shift; do
 done
 [ $failed -eq 0 ] || exit 1
 
-# Write one file a mode
+# Write one file a mode and corner, each from that corner's arrivals alone
 for mode in func shift; do
-    tclsh scripts/write_handoff_sdc.tcl $mode constraints/porrima_$mode.sdc "$work/arrival_${mode}_SS.txt" \
-        "$work/arrival_${mode}_FF.txt" "$def" "$spef" "$output/porrima_$mode.sdc" || exit 1
+    for corner in SS FF; do
+        tclsh scripts/write_handoff_sdc.tcl $mode $corner constraints/porrima_$mode.sdc "$work/arrival_${mode}_$corner.txt" \
+            "$def" "$spef" "$output/porrima_${mode}_${corner,,}.sdc" || exit 1
+    done
 done
