@@ -17,15 +17,16 @@ if {[info exists ::env(READBACK_SPEF)]} {
 }
 source [file dirname [info script]]/corner_views.tcl
 
-# Read the netlist, the mode's constraints and the parasitics
+# Read the netlist, the constraints of this mode and corner and the parasitics
 foreach view $corner_views {
     read_liberty $view
 }
 read_verilog $handoff/porrima.v
 link_design porrima
-read_sdc $handoff/porrima_$mode.sdc
+set sdc $handoff/porrima_${mode}_[string tolower $corner_name].sdc
+read_sdc $sdc
 read_spef $spef
-puts "readback: $mode at $corner_name, $handoff/porrima_$mode.sdc with [file tail $spef]"
+puts "readback: $mode at $corner_name, $sdc with [file tail $spef]"
 
 # Check recovery, removal and clock gating as sign-off does
 set sta_recovery_removal_checks_enabled 1
