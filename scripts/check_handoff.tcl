@@ -10,10 +10,10 @@ if {[llength $argv] != 2} {
 lassign $argv handoff def
 set project [file dirname [file dirname [file normalize [info script]]]]
 set views {
-    func slow porrima_func_slow.lib
-    func fast porrima_func_fast.lib
-    shift slow porrima_shift_slow.lib
-    shift fast porrima_shift_fast.lib
+    func slow porrima_func_slow.lib ss
+    func fast porrima_func_fast.lib ff
+    shift slow porrima_shift_slow.lib ss
+    shift fast porrima_shift_fast.lib ff
 }
 set failures 0
 set notes 0
@@ -41,7 +41,8 @@ proc matches {pattern name} {
 }
 
 # Stop at once where an input is missing, since nothing else can be judged
-foreach name [concat porrima.v porrima.lef porrima_func.sdc porrima_shift.sdc [lmap {mode corner file} $views {set file}]] {
+set sdc_files [lmap {mode corner file sdc_corner} $views { format porrima_%s_%s.sdc $mode $sdc_corner }]
+foreach name [concat porrima.v porrima.lef $sdc_files [lmap {mode corner file sdc_corner} $views {set file}]] {
     if {![file readable $handoff/$name]} {
         puts "FAIL $handoff/$name is missing"
         exit 1
@@ -93,12 +94,13 @@ if {![llength $inputs] || ![llength $outputs] || [llength $ports] != [llength $i
     fail "porrima.v: expected only inputs and outputs, read [llength $inputs] and [llength $outputs] of [llength $ports]"
 }
 
-# Constraints: evaluate each mode's file with recording stand-ins for the SDC commands
+# Constraints: evaluate each file of a mode and corner with recording stand-ins for the SDC commands
 proc read_constraints {path} {
-    set ::sdc [dict create clocks {} delays {} constants {} hold_cut {} bounded {}]
+    set ::sdc [dict create clocks {} periods {} delays {} constants {} hold_cut {} bounded {}]
     set ::commands {}
     set reader [interp create]
     $reader eval {proc unknown {args} { error "not an SDC command: [lindex $args 0]" }}
+    $reader eval {array unset ::env}
     foreach command {get_ports all_inputs all_outputs get_clocks all_clocks create_clock set_input_delay
             set_output_delay set_case_analysis set_false_path set_max_delay source} {
         $reader alias $command ::stand_in::$command
@@ -150,6 +152,7 @@ namespace eval stand_in {
         set sources [lindex $args end]
         if {$name eq "" || [llength $sources] != 1} { error "create_clock $args: name one clock on one port" }
         dict set ::sdc clocks $name [lindex $sources 0]
+        dict set ::sdc periods $name [option $args -period]
         counted create_clock
     }
     proc set_input_delay {args} { delay input $args; counted set_input_delay }
@@ -158,9 +161,21 @@ namespace eval stand_in {
         set clock [option $arguments -clock]
         if {![dict exists $::sdc clocks $clock]} { error "port delay against $clock, which is no clock of the file" }
         if {[lsearch -glob $arguments -reference_pin] >= 0} { error "port delay with a reference pin" }
-        foreach port [lindex $arguments end] {
+        set words {}
+        for {set at 0} {$at < [llength $arguments]} {incr at} {
+            set word [lindex $arguments $at]
+            if {$word eq "-clock"} {
+                incr at
+            } elseif {![string match -* $word] || [string is double -strict $word]} {
+                lappend words $word
+            }
+        }
+        lassign $words value ports
+        if {[llength $words] != 2 || ![string is double -strict $value]} { error "port delay without one number and one list of ports: $arguments" }
+        set sides [lmap side {max min} { if {"-$side" ni $arguments && ("-max" in $arguments || "-min" in $arguments)} continue; set side }]
+        foreach port $ports {
             if {[dict get $::directions $port] ne $kind} { error "$kind delay on $port, an [dict get $::directions $port]" }
-            dict set ::sdc delays $port $clock 1
+            foreach side $sides { dict set ::sdc delays $port $clock $side $value }
         }
     }
     proc set_case_analysis {value ports} {
@@ -182,19 +197,76 @@ namespace eval stand_in {
     proc counted {command} { dict incr ::commands $command }
 }
 
+# Refuse the former files, which mix the SS and FF arrivals
+foreach mode {func shift} {
+    if {[file exists $handoff/porrima_$mode.sdc]} {
+        fail "porrima_$mode.sdc mixes the SS and FF arrivals and must not be handed off"
+    }
+}
 set constraints {}
 foreach mode {func shift} {
-    set read [read_constraints $handoff/porrima_$mode.sdc]
-    dict set constraints $mode $read
-    set count [tcl::mathop::+ {*}[dict values [dict get $read commands]]]
-    puts "constraints porrima_$mode.sdc: $count commands, clocks [dict keys [dict get $read clocks]],\
-        [dict size [dict get $read delays]] ports with a budget, [dict size [dict get $read constants]] held by case analysis"
+    foreach corner {ss ff} {
+        set file porrima_${mode}_$corner.sdc
+        set read [read_constraints $handoff/$file]
+        dict set constraints $mode $corner $read
+        set count [tcl::mathop::+ {*}[dict values [dict get $read commands]]]
+        puts "constraints $file: $count commands, clocks [dict keys [dict get $read clocks]],\
+            [dict size [dict get $read delays]] ports with a budget, [dict size [dict get $read constants]] held by case analysis"
+        dict for {port clocks} [dict get $read delays] {
+            dict for {clock sides} $clocks {
+                foreach side {max min} {
+                    if {![dict exists $sides $side]} { fail "$file: $port has no -$side delay against $clock" }
+                }
+            }
+        }
+    }
+
+    # Compare the corners of the mode, which differ only by one clock arrival a clock and side
+    set slow [dict get $constraints $mode ss]
+    set fast [dict get $constraints $mode ff]
+    foreach key {clocks periods constants hold_cut bounded commands} {
+        if {[lsort -stride 2 -index 0 [dict get $slow $key]] ne [lsort -stride 2 -index 0 [dict get $fast $key]]} {
+            fail "porrima_${mode}_ss.sdc and porrima_${mode}_ff.sdc differ in their $key"
+        }
+    }
+    set later {}
+    dict for {port clocks} [dict get $slow delays] {
+        dict for {clock sides} $clocks {
+            dict for {side value} $sides {
+                if {![dict exists $fast delays $port $clock $side]} {
+                    fail "porrima_${mode}_ff.sdc: $port has no -$side delay against $clock"
+                    continue
+                }
+                set difference [expr {$value - [dict get $fast delays $port $clock $side]}]
+                dict lappend later "$clock -$side" [expr {[dict get $directions $port] eq "input" ? $difference : -$difference}]
+            }
+        }
+    }
+    foreach port [dict keys [dict get $fast delays]] {
+        if {![dict exists $slow delays $port]} { fail "porrima_${mode}_ss.sdc: $port has no budget" }
+    }
+    set spans {}
+    dict for {key differences} $later {
+        set low [tcl::mathfunc::min {*}$differences]
+        set high [tcl::mathfunc::max {*}$differences]
+        if {$high - $low > 0.15} {
+            fail "porrima_${mode}_ss.sdc: the $key delays stand from [format %.1f $low] to [format %.1f $high] ps off those at FF, not by one arrival"
+        }
+        if {$low <= 0} {
+            fail "porrima_${mode}_ss.sdc: its $key delays put the clock no later at SS than at FF ([format %.1f $low] ps), as if the files were swapped"
+        }
+        lappend spans [format "%s %+.1f" $key $low]
+    }
+    puts "constraints porrima_${mode}_ss.sdc against porrima_${mode}_ff.sdc: same clocks, exceptions and budgeted ports,\
+        SS arrivals later by [join $spans {, }] ps"
 }
 set clock_ports {}
 set resets {}
-dict for {mode read} $constraints {
-    dict for {clock port} [dict get $read clocks] { dict set clock_ports $port $mode }
-    dict for {port value} [dict get $read hold_cut] { dict set resets $port $mode }
+dict for {mode corners} $constraints {
+    dict for {corner read} $corners {
+        dict for {clock port} [dict get $read clocks] { dict set clock_ports $port $mode }
+        dict for {port value} [dict get $read hold_cut] { dict set resets $port $mode }
+    }
 }
 
 # Liberty: for each pin its direction and its timing groups as {related_pin timing_type}
@@ -287,11 +359,12 @@ set setups {setup_rising setup_falling}
 set holds {hold_rising hold_falling}
 set launches {rising_edge falling_edge}
 
-foreach {mode corner file} $views {
+foreach {mode corner file sdc_corner} $views {
     set pins [read_liberty $handoff/$file]
-    set read [dict get $constraints $mode]
+    set read [dict get $constraints $mode $sdc_corner]
+    set sdc_file porrima_${mode}_$sdc_corner.sdc
     set groups [tcl::mathop::+ {*}[lmap pin [dict keys $pins] { llength [dict get $pins $pin arcs] }]]
-    puts "liberty $file ($mode, $corner): [dict size $pins] pins, $::buses buses, $groups timing groups"
+    puts "liberty $file ($mode, $corner, against $sdc_file): [dict size $pins] pins, $::buses buses, $groups timing groups"
     foreach pin [dict keys $pins] {
         if {![dict exists $::directions $pin]} { fail "$file: pin $pin is no port of the netlist" }
     }
@@ -338,7 +411,7 @@ foreach {mode corner file} $views {
 
         # Data ports: checks against the clock port of each clock that the constraints name
         if {![llength $clocks]} {
-            fail "$file: $direction $port has no budget in porrima_$mode.sdc"
+            fail "$file: $direction $port has no budget in $sdc_file"
             continue
         }
         set mode_ports [dict values [dict get $read clocks]]
@@ -354,7 +427,7 @@ foreach {mode corner file} $views {
                 set others [lsort -unique [lmap arc [arcs_of $pins $port $types] {
                     if {[lindex $arc 0] ni $mode_ports} continue; lindex $arc 0 }]]
                 if {[llength $others]} {
-                    note "$file: $port has its budget against $clock in porrima_$mode.sdc, but its $kind arcs go to $others, the clock of the registers it meets"
+                    note "$file: $port has its budget against $clock in $sdc_file, but its $kind arcs go to $others, the clock of the registers it meets"
                 } else {
                     fail "$file: $direction $port has no $kind arc [expr {$direction eq "input" ? "to" : "from"}] $clock_port"
                 }
