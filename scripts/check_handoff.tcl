@@ -3,11 +3,12 @@
 # tclsh scripts/check_handoff.tcl HANDOFF DEF
 # Reads the netlist, the abstract LEF, the Liberty views and the constraints in HANDOFF, and the die,
 # macros and supply straps of the routed DEF. Prints a FAIL line for each problem, exit 1 on any.
-if {[llength $argv] != 2} {
+set compare [expr {[llength $argv] == 3 && [lindex $argv 0] eq "--compare"}]
+if {!$compare && ([llength $argv] != 2 || [string match -* [lindex $argv 0]])} {
     puts "usage: tclsh scripts/check_handoff.tcl HANDOFF DEF"
+    puts "       tclsh scripts/check_handoff.tcl --compare OTHER_HANDOFF HANDOFF"
     exit 2
 }
-lassign $argv handoff def
 set project [file dirname [file dirname [file normalize [info script]]]]
 set views {
     func slow porrima_func_slow.lib ss
@@ -39,6 +40,162 @@ proc read_text {path} {
 proc matches {pattern name} {
     string match [string map {[ \\[ ] \\]} $pattern] $name
 }
+
+# Abstract: macro, outline, pins with their shapes as {layer x0 y0 x1 y1}, obstructions by layer, and
+# each line that is none of these
+proc read_lef {path} {
+    set lef [dict create macro "" class "" foreign "" origin "" size {} units ""]
+    set pins {}
+    set obstructions {}
+    set unread {}
+    set pin ""
+    set layer ""
+    set in_obs 0
+    set number 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        incr number
+        set text [string trim [string trimright [string trim $line] ";"]]
+        if {$text eq "" || [string index $text 0] eq "#"} continue
+        regexp {^(\S+)\s*(.*)$} $text -> word rest
+        switch -- $word {
+            VERSION - BUSBITCHARS - DIVIDERCHAR - UNITS - SYMMETRY - SITE - PORT {}
+            DATABASE { dict set lef units $rest }
+            MACRO { dict set lef macro $rest }
+            CLASS { dict set lef class $rest }
+            FOREIGN { dict set lef foreign $rest }
+            ORIGIN { dict set lef origin $rest }
+            SIZE {
+                if {[regexp {^([0-9.]+)\s+BY\s+([0-9.]+)$} $rest -> width height]} {
+                    dict set lef size [list $width $height]
+                } else {
+                    lappend unread "$number: $text"
+                }
+            }
+            PIN {
+                set pin $rest
+                dict set pins $pin [dict create direction "" use SIGNAL rects {}]
+            }
+            DIRECTION - USE {
+                if {$pin eq ""} {
+                    lappend unread "$number: $text"
+                } else {
+                    dict set pins $pin [string tolower $word] [expr {$word eq "USE" ? $rest : [string tolower $rest]}]
+                }
+            }
+            LAYER { set layer $rest }
+            RECT {
+                set rest [regexp -all -inline {\S+} $rest]
+                set rect [list $layer {*}$rest]
+                if {[llength $rest] != 4 || 0 in [lmap value $rest { string is double -strict $value }]} {
+                    lappend unread "$number: $text"
+                } elseif {$pin ne ""} {
+                    dict set pins $pin rects [concat [dict get $pins $pin rects] [list $rect]]
+                } elseif {$in_obs} {
+                    dict lappend obstructions $layer $rest
+                } else {
+                    lappend unread "$number: $text"
+                }
+            }
+            OBS {
+                set in_obs 1
+                set pin ""
+            }
+            END {
+                if {$pin ne "" && $rest eq $pin} {
+                    set pin ""
+                } elseif {$rest eq "" && $pin eq ""} {
+                    set in_obs 0
+                }
+            }
+            default { lappend unread "$number: $text" }
+        }
+    }
+    close $file
+    dict set lef pins $pins
+    dict set lef obstructions $obstructions
+    dict set lef unread $unread
+    return $lef
+}
+
+# Compare the abstract with that of another hand-off, which must drop into the same place
+if {$compare} {
+    lassign $argv option other handoff
+    foreach folder [list $handoff $other] {
+        if {![file readable $folder/porrima.lef]} {
+            puts "FAIL $folder/porrima.lef is missing"
+            exit 1
+        }
+    }
+    set ours [read_lef $handoff/porrima.lef]
+    set theirs [read_lef $other/porrima.lef]
+    puts "compare porrima.lef of $handoff with that of $other"
+    foreach {folder lef} [list $handoff $ours $other $theirs] {
+        foreach line [dict get $lef unread] { fail "$folder/porrima.lef: can't read line $line" }
+        if {![dict size [dict get $lef pins]] || [llength [dict get $lef size]] != 2} {
+            fail "$folder/porrima.lef: no pins or no size"
+        }
+    }
+
+    # Compare the macro, units, outline and origin
+    foreach key {macro class units foreign origin size} {
+        set mine [dict get $ours $key]
+        set yours [dict get $theirs $key]
+        set same [expr {[llength $mine] == [llength $yours]}]
+        foreach a $mine b $yours {
+            if {[string is double -strict $a] && [string is double -strict $b] ? abs($a - $b) > 0.0005 : $a ne $b} { set same 0 }
+        }
+        if {!$same} {
+            fail "porrima.lef: $key is '$mine' in $handoff, '$yours' in $other"
+        } else {
+            set shown [expr {$key eq "size" ? [join $mine " by "] : $mine}]
+            puts "  $key: [expr {$mine eq "" ? "none in either" : "$shown in both"}]"
+        }
+    }
+
+    # Compare the pins by name, direction, use and shapes
+    set names [lsort -unique [concat [dict keys [dict get $ours pins]] [dict keys [dict get $theirs pins]]]]
+    set shapes 0
+    set layers {}
+    foreach name $names {
+        set found {}
+        foreach {folder lef} [list $handoff $ours $other $theirs] {
+            if {![dict exists $lef pins $name]} {
+                fail "porrima.lef: pin $name is missing in $folder"
+                continue
+            }
+            set pin [dict get $lef pins $name]
+            set rects [lsort [lmap rect [dict get $pin rects] {
+                lassign $rect layer xa ya xb yb
+                format "%s %.3f %.3f %.3f %.3f" $layer $xa $ya $xb $yb
+            }]]
+            lappend found [list [dict get $pin direction] [dict get $pin use] $rects]
+        }
+        if {[llength $found] != 2} continue
+        lassign $found mine yours
+        foreach item {direction use} a [lrange $mine 0 1] b [lrange $yours 0 1] {
+            if {$a ne $b} { fail "porrima.lef: pin $name is $item $a in $handoff, $b in $other" }
+        }
+        set only_mine [lmap rect [lindex $mine 2] { if {$rect in [lindex $yours 2]} continue; set rect }]
+        set only_yours [lmap rect [lindex $yours 2] { if {$rect in [lindex $mine 2]} continue; set rect }]
+        if {[llength $only_mine] || [llength $only_yours]} {
+            fail "porrima.lef: pin $name has shapes [join $only_mine {, }] in $handoff only and [join $only_yours {, }] in $other only"
+        }
+        incr shapes [llength [lindex $mine 2]]
+        foreach rect [lindex $mine 2] { dict incr layers [lindex $rect 0] }
+    }
+    puts "  pins: [llength $names] names, $shapes shapes on [join [lsort [dict keys $layers]] {, }], names, directions, uses, layers and rectangles compared"
+    foreach {folder lef} [list $handoff $ours $other $theirs] {
+        puts "  obstructions, not compared: [join [lsort -dictionary [dict keys [dict get $lef obstructions]]] {, }] in $folder"
+    }
+    if {$failures} {
+        puts "handoff-compare: FAIL, $failures differences"
+        exit 1
+    }
+    puts "handoff-compare: PASS, the two abstracts drop into the same place"
+    exit 0
+}
+lassign $argv handoff def
 
 # Stop at once where an input is missing, since nothing else can be judged
 set sdc_files [lmap {mode corner file sdc_corner} $views { format porrima_%s_%s.sdc $mode $sdc_corner }]
@@ -500,36 +657,16 @@ foreach macro $macros {
 set half [expr {$die_height / 2.0}]
 
 # Abstract LEF
-set lef_pins {}
-set obstructions {}
-set size {}
-set file [open $handoff/porrima.lef]
-set pin ""
-set layer ""
-set in_obs 0
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro] && $macro ne "porrima"} { fail "porrima.lef: macro $macro, not porrima" }
-    if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} { set size [list $width $height] }
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-        dict set lef_pins $pin [dict create direction "" use SIGNAL rects {}]
-        continue
-    }
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1; set pin ""; continue }
-    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; continue }
-    if {[regexp {^\s*END\s*$} $line] && $in_obs} { set in_obs 0; continue }
-    if {$pin ne "" && [regexp {^\s*DIRECTION\s+(\w+)} $line -> direction]} { dict set lef_pins $pin direction [string tolower $direction] }
-    if {$pin ne "" && [regexp {^\s*USE\s+(\w+)} $line -> use]} { dict set lef_pins $pin use $use }
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
-    if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> xa ya xb yb]} {
-        set rect [list $layer $xa $ya $xb $yb]
-        if {$pin ne ""} {
-            dict set lef_pins $pin rects [concat [dict get $lef_pins $pin rects] [list $rect]]
-        } elseif {$in_obs} {
-            dict lappend obstructions $layer [lrange $rect 1 end]
-        }
-    }
+set lef [read_lef $handoff/porrima.lef]
+foreach line [dict get $lef unread] {
+    fail "porrima.lef: can't read line $line"
 }
-close $file
+if {[dict get $lef macro] ne "porrima"} {
+    fail "porrima.lef: macro [dict get $lef macro], not porrima"
+}
+set lef_pins [dict get $lef pins]
+set obstructions [dict get $lef obstructions]
+set size [dict get $lef size]
 set supplies [dict filter $lef_pins script {name pin} { expr {[dict get $pin use] in {POWER GROUND}} }]
 puts "lef porrima.lef: size [join $size { by }] um, [dict size $lef_pins] pins ([dict size $supplies] supply),\
     obstructions on [lsort -dictionary [dict keys $obstructions]]"
