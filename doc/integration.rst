@@ -42,7 +42,7 @@ routed database. ``make signoff`` runs it too, checks the views with
      - ``make handoff``
    * - ``porrima_func_slow.lib``, ``porrima_func_fast.lib``
      - Timing views written from the routed database and its parasitics
-       with the functional-mode constraints
+       with the functional-mode constraints of their corner
      - func, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
      - ``make handoff``
    * - ``porrima_shift_slow.lib``, ``porrima_shift_fast.lib``
@@ -50,11 +50,12 @@ routed database. ``make signoff`` runs it too, checks the views with
        through the four copies on ``scan_clk``
      - shift, SS and FF
      - ``make handoff``
-   * - ``porrima_func.sdc``, ``porrima_shift.sdc``
+   * - ``porrima_func_ss.sdc``, ``porrima_func_ff.sdc``,
+       ``porrima_shift_ss.sdc``, ``porrima_shift_ff.sdc``
      - Clocks, uncertainties, derates, case analysis, exceptions and every
        port budget as a number against its clock port. Each sources
        nothing and says what generated it.
-     - one mode each; ``-max`` delays for SS, ``-min`` delays for FF
+     - one mode and corner each, ``-max`` and ``-min`` delays alike
      - ``make handoff``
    * - ``porrima.v``
      - Routed netlist, without supply pins
@@ -77,9 +78,11 @@ input setup and hold arcs. Clock-to-output and clock arcs carry no derate,
 so your own derate applies to them once. The release notes list the
 checksums of these files for the release run.
 
-Each SDC file is meant for setup at SS and hold at FF, because its ``-max``
-delays carry the SS clock arrival and its ``-min`` delays the FF arrival.
-Hold at SS read with these files is not meaningful on port paths. The
+Each SDC file carries the clock arrivals of one corner in both its ``-max``
+and its ``-min`` delays. Time each corner with its own file, setup and hold
+alike, the ``_ss`` files at SS and the ``_ff`` files at FF. Read back on
+layout run 21, the SS files give hold from the inputs of +49.6 ps in
+functional mode and +44.9 ps in shift mode. The
 kit's sequential Liberty gives each clock gate's clock arc a condition on
 ``SE`` that OpenSTA turns off once ``scan_en`` is held at 1, which stops
 ``scan_clk`` at every clock gate in shift mode. Read the sequential cells

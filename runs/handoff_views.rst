@@ -253,3 +253,135 @@ extraction, as on layout run 9. ``make handoff-check`` passed on the same
 views with its 50 stated exceptions, and ``make handoff-check-bad`` failed on
 both bad views of layout run 19, whose views are the same but for one net
 name.
+
+Constraints of one corner each
+------------------------------
+
+The hand-off SDC files above carried the SS late arrival in their ``-max``
+delays and the FF early arrival in their ``-min`` delays. Read at SS, hold
+from the inputs then showed -49.2 ps in functional mode and -57.8 ps in
+shift mode, a miss that is not in the design, and an integrator who checks
+hold at every corner would see it. ``make handoff`` now writes one file a
+mode and corner, ``porrima_func_ss.sdc``, ``porrima_func_ff.sdc``,
+``porrima_shift_ss.sdc`` and ``porrima_shift_ff.sdc``, and each takes both
+its ``-max`` and its ``-min`` delays from the arrivals of its own corner.
+The two files of a mode differ only in their port delays. The read-back
+reads the file of its corner, and the slow views are written from the SS
+files and the fast views from the FF files.
+
+The figures below come from the release database, layout run 21, in a
+scratch copy of its hand-off. The four measuring sessions found the same
+reference registers and arrivals as the release run, to the hundredth of a
+picosecond. Slack is in ps, and "before" is the release run's read-back.
+
+=====  ======  =====  ============  ============  ============  ============
+Mode   Corner  Check  Before, all   Before, from  After, all    After, from
+                                    inputs                      inputs
+=====  ======  =====  ============  ============  ============  ============
+func   SS      setup  +49.0         +150.5        +49.0         +150.5
+func   SS      hold   -49.2         -49.2         +29.4         +49.6
+func   FF      setup  +249.7        +249.7        +274.7        +274.7
+func   FF      hold   +9.4          +15.6         +9.4          +15.6
+shift  SS      setup  +3818.7       +3818.7       +3818.7       +3818.7
+shift  SS      hold   -57.8         -57.8         +29.4         +44.9
+shift  FF      setup  +3874.7       +3874.7       +3874.7       +3874.7
+shift  FF      hold   +9.4          +14.0         +9.4          +14.0
+=====  ======  =====  ============  ============  ============  ============
+
+Setup at SS and hold at FF read as before, since their delays are the same
+numbers. The worst paths to outputs read the same before and after, +90.9
+ps for hold at SS and +274.7 ps for setup at FF, because each runs from an
+input to an output (``cfg_awvalid`` to ``cfg_awready`` and ``cfg_wready``),
+and its input and output delays move together. From a register, the worst
+output hold at SS is +119.9 ps on ``core_clk`` and +160.8 ps on
+``cfg_clk`` with the SS file.
+
+The Liberty views and the abstract were written both ways on the same
+database, four sessions of one mode and corner each, and came out byte for
+byte the same as each other and as the release hand-off:
+
+==========================  ==================================
+File                        sha256, first 16 digits, all three
+==========================  ==================================
+``porrima_func_slow.lib``   ``869581ff2ec4b16c``
+``porrima_func_fast.lib``   ``67fab4d779ecd705``
+``porrima_shift_slow.lib``  ``620537ebfd951692``
+``porrima_shift_fast.lib``  ``b7357aee16c271d0``
+``porrima.lef``             ``f8f5fb3a87b77ee4``
+==========================  ==================================
+
+So the views do not depend on the port delays. Moving every ``-min`` delay
+by up to 98.8 ps changed no byte of them.
+
+``make handoff-check`` now reads the four files. It requires a ``-max`` and
+a ``-min`` delay on every budget, and it requires the SS and FF files of a
+mode to hold the same clocks, periods, exceptions and budgeted ports, with
+delays that stand one clock arrival apart, SS later. It passed on the new
+hand-off with the same 50 stated exceptions::
+
+    constraints porrima_func_ss.sdc against porrima_func_ff.sdc: same clocks, exceptions and budgeted ports, SS arrivals later by core_clk -max +113.7, core_clk -min +98.8, cfg_clk -max +113.1, cfg_clk -min +96.3 ps
+    constraints porrima_shift_ss.sdc against porrima_shift_ff.sdc: same clocks, exceptions and budgeted ports, SS arrivals later by scan_clk -max +119.4, scan_clk -min +102.7 ps
+    liberty porrima_func_slow.lib (func, slow, against porrima_func_ss.sdc): 1301 pins, 17 buses, 2580 timing groups
+    handoff-check: PASS, 50 stated exceptions
+
+It failed on three bad copies. With the SS and FF files of functional mode
+swapped, it printed four lines like the first below. With the ``-min``
+delay of the host inputs taken back to the FF arrival and the former
+``porrima_func.sdc`` left beside the new files, it printed the other
+three::
+
+    FAIL porrima_func_ss.sdc: its core_clk -max delays put the clock no later at SS than at FF (-113.7 ps), as if the files were swapped
+    FAIL porrima_func.sdc mixes the SS and FF arrivals and must not be handed off
+    FAIL porrima_func_ss.sdc: the core_clk -min delays stand from 0.0 to 98.8 ps off those at FF, not by one arrival
+    FAIL porrima_func_ss.sdc: its core_clk -min delays put the clock no later at SS than at FF (0.0 ps), as if the files were swapped
+
+Second speed grade
+------------------
+
+The 900 MHz grade keeps the cell name ``porrima`` and the hand-off file
+names, in a folder of its own. ``scripts/check_handoff.tcl --compare OTHER
+HANDOFF`` compares the two abstracts: macro, class, units, origin, size and
+every pin's name, direction, use, layers and rectangles. It prints what it
+compared and fails on any difference. Obstructions are listed but not
+compared, since the routing inside the block may differ. On two hand-offs
+of the release database it passed::
+
+    compare porrima.lef of .../handoff_new with that of .../release_handoff
+      macro: porrima in both
+      class: BLOCK in both
+      units: MICRONS 1000 in both
+      foreign: porrima 0 0 in both
+      origin: none in either
+      size: 149.04 by 223.56 in both
+      pins: 1303 names, 1329 shapes on M4, M5, M7, names, directions, uses, layers and rectangles compared
+    handoff-compare: PASS, the two abstracts drop into the same place
+
+``tests/cases/handoff_move_pin.tcl`` copies the abstract with one pin
+moved. With ``mem_resp_valid`` moved 1.44 um north along the east edge, the
+single hand-off check still passed, since the pin stays within its range of
+the floorplan, and the comparison failed::
+
+    FAIL porrima.lef: pin mem_resp_valid has shapes M4 148.956 169.200 149.040 169.224 in .../handoff_new only and M4 148.956 170.640 149.040 170.664 in .../moved only
+    handoff-compare: FAIL, 1 differences
+
+The abstract reader now fails on any line it does not know, such as a
+``POLYGON`` in a pin, in the single check and in the comparison alike.
+
+The functional constraints of that grade will take their periods from
+``CORE_PERIOD``, in ps, as sign-off gives it. The measuring sessions and the
+writer pass ``CORE_PERIOD`` from the environment to the constraints as a Tcl
+variable, and the writer evaluates the constraints, so a period, bound or
+budget that comes from a variable or from ``expr`` is written as its number
+and no file reads a variable from outside. A copy of the functional
+constraints with its periods, bounds and budgets taken from
+``CORE_PERIOD``, the budgets as the 900 MHz grade's shares of the period,
+went through ``scripts/handoff_constraints.sh`` with ``CORE_PERIOD`` = 1111
+on the release database. The files hold periods of 1111 and 2222 ps,
+bounds of 1111 and 2222 ps and, for instance, a host input ``-max`` delay
+of 760.1 ps at SS (444.4 plus 315.7), and the hand-off check passed on them.
+The writer fails when a constraint needs a variable that is not given, or
+when its output would read one from outside.
+
+The arrival measurement took 3 min 0 s and 3 min 36 s for the four
+sessions side by side, and the four view sessions 28 to 40 s, on the shared
+machine. No chip top has read the new files.

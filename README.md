@@ -99,7 +99,7 @@ lists with the step that each one runs.
 | `make model` | the merge-table protocol models (outside CI, needs rumur) | about 3 minutes |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching | about 1 minute |
 | `make final` | clock tree with the offsets, routing, fill, final database, DEF, SPEF and GDS | about 4 minutes |
-| `make handoff` | GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC by mode and offset table in `build/handoff/` | about 5 minutes |
+| `make handoff` | GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC by mode and corner and offset table in `build/handoff/` | about 5 minutes |
 | `make path-groups`, `make sram-whatif` | setup and hold by path group, and the SRAM what-if, on the routed database | about 2 minutes |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off, the sign-off, the project's own checks and the hand-off checks | about 2 hours 19 minutes |
 
