@@ -384,4 +384,9 @@ when its output would read one from outside.
 
 The arrival measurement took 3 min 0 s and 3 min 36 s for the four
 sessions side by side, and the four view sessions 28 to 40 s, on the shared
-machine. No chip top has read the new files.
+machine. In a copy of the checkout whose make recipes write
+``6_views_MODE_ss.sdc`` and ``6_views_MODE_ff.sdc`` and run the comparison,
+``make handoff`` took 4 min 30 s on the release database and wrote the same
+four constraint files, views and abstract as above. ``make handoff-check``,
+``make handoff-check-bad`` and ``make handoff-readback`` then gave the
+passes, failures and figures above. No chip top has read the new files.
