@@ -44,7 +44,7 @@ routed database. ``make signoff`` runs it too, checks the views with
      - ``make handoff``
    * - ``porrima_func_slow.lib``, ``porrima_func_fast.lib``
      - Timing views written from the routed database and its parasitics
-       with the functional-mode constraints
+       with the functional-mode constraints of their corner
      - func, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
      - ``make handoff``
    * - ``porrima_shift_slow.lib``, ``porrima_shift_fast.lib``
@@ -58,7 +58,7 @@ routed database. ``make signoff`` runs it too, checks the views with
        port budget as a number against its clock port, with the clock
        arrivals of one corner. Each sources nothing and says what generated
        it.
-     - one mode and one corner each
+     - one mode and corner each, ``-max`` and ``-min`` delays alike
      - ``make handoff``
    * - ``porrima.v``
      - Routed netlist, without supply pins
@@ -83,8 +83,10 @@ checksums of these files for the release run.
 
 Each SDC file holds one mode at one corner, and both its ``-max`` and its
 ``-min`` delays carry that corner's clock arrival. Time setup and hold at SS
-with the SS file and both at FF with the FF file. ``make handoff-readback``
-reads every file back at its own corner, for setup and hold. Both grades are
+with the ``_ss`` file and both at FF with the ``_ff`` file. ``make
+handoff-readback`` reads every file back at its own corner, for setup and
+hold. Read back on layout run 21, the SS files give hold from the inputs of
++49.6 ps in functional mode and +44.9 ps in shift mode. Both grades are
 handed off this way. Release 1.0 handed off one SDC a mode
 (``porrima_func.sdc`` and ``porrima_shift.sdc``), whose ``-min`` delays carry
 the FF arrival, so hold at SS read with those two files is not meaningful on

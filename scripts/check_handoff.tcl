@@ -3,17 +3,18 @@
 # tclsh scripts/check_handoff.tcl HANDOFF DEF
 # Reads the netlist, the abstract LEF, the Liberty views and the constraints in HANDOFF, and the die,
 # macros and supply straps of the routed DEF. Prints a FAIL line for each problem, exit 1 on any.
-if {[llength $argv] != 2} {
+set compare [expr {[llength $argv] == 3 && [lindex $argv 0] eq "--compare"}]
+if {!$compare && ([llength $argv] != 2 || [string match -* [lindex $argv 0]])} {
     puts "usage: tclsh scripts/check_handoff.tcl HANDOFF DEF"
+    puts "       tclsh scripts/check_handoff.tcl --compare OTHER_HANDOFF HANDOFF"
     exit 2
 }
-lassign $argv handoff def
 set project [file dirname [file dirname [file normalize [info script]]]]
 set views {
-    func slow porrima_func_slow.lib
-    func fast porrima_func_fast.lib
-    shift slow porrima_shift_slow.lib
-    shift fast porrima_shift_fast.lib
+    func slow porrima_func_slow.lib ss
+    func fast porrima_func_fast.lib ff
+    shift slow porrima_shift_slow.lib ss
+    shift fast porrima_shift_fast.lib ff
 }
 set failures 0
 set notes 0
@@ -40,8 +41,165 @@ proc matches {pattern name} {
     string match [string map {[ \\[ ] \\]} $pattern] $name
 }
 
+# Abstract: macro, outline, pins with their shapes as {layer x0 y0 x1 y1}, obstructions by layer, and
+# each line that is none of these
+proc read_lef {path} {
+    set lef [dict create macro "" class "" foreign "" origin "" size {} units ""]
+    set pins {}
+    set obstructions {}
+    set unread {}
+    set pin ""
+    set layer ""
+    set in_obs 0
+    set number 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        incr number
+        set text [string trim [string trimright [string trim $line] ";"]]
+        if {$text eq "" || [string index $text 0] eq "#"} continue
+        regexp {^(\S+)\s*(.*)$} $text -> word rest
+        switch -- $word {
+            VERSION - BUSBITCHARS - DIVIDERCHAR - UNITS - SYMMETRY - SITE - PORT {}
+            DATABASE { dict set lef units $rest }
+            MACRO { dict set lef macro $rest }
+            CLASS { dict set lef class $rest }
+            FOREIGN { dict set lef foreign $rest }
+            ORIGIN { dict set lef origin $rest }
+            SIZE {
+                if {[regexp {^([0-9.]+)\s+BY\s+([0-9.]+)$} $rest -> width height]} {
+                    dict set lef size [list $width $height]
+                } else {
+                    lappend unread "$number: $text"
+                }
+            }
+            PIN {
+                set pin $rest
+                dict set pins $pin [dict create direction "" use SIGNAL rects {}]
+            }
+            DIRECTION - USE {
+                if {$pin eq ""} {
+                    lappend unread "$number: $text"
+                } else {
+                    dict set pins $pin [string tolower $word] [expr {$word eq "USE" ? $rest : [string tolower $rest]}]
+                }
+            }
+            LAYER { set layer $rest }
+            RECT {
+                set rest [regexp -all -inline {\S+} $rest]
+                set rect [list $layer {*}$rest]
+                if {[llength $rest] != 4 || 0 in [lmap value $rest { string is double -strict $value }]} {
+                    lappend unread "$number: $text"
+                } elseif {$pin ne ""} {
+                    dict set pins $pin rects [concat [dict get $pins $pin rects] [list $rect]]
+                } elseif {$in_obs} {
+                    dict lappend obstructions $layer $rest
+                } else {
+                    lappend unread "$number: $text"
+                }
+            }
+            OBS {
+                set in_obs 1
+                set pin ""
+            }
+            END {
+                if {$pin ne "" && $rest eq $pin} {
+                    set pin ""
+                } elseif {$rest eq "" && $pin eq ""} {
+                    set in_obs 0
+                }
+            }
+            default { lappend unread "$number: $text" }
+        }
+    }
+    close $file
+    dict set lef pins $pins
+    dict set lef obstructions $obstructions
+    dict set lef unread $unread
+    return $lef
+}
+
+# Compare the abstract with that of another hand-off, which must drop into the same place
+if {$compare} {
+    lassign $argv option other handoff
+    foreach folder [list $handoff $other] {
+        if {![file readable $folder/porrima.lef]} {
+            puts "FAIL $folder/porrima.lef is missing"
+            exit 1
+        }
+    }
+    set ours [read_lef $handoff/porrima.lef]
+    set theirs [read_lef $other/porrima.lef]
+    puts "compare porrima.lef of $handoff with that of $other"
+    foreach {folder lef} [list $handoff $ours $other $theirs] {
+        foreach line [dict get $lef unread] { fail "$folder/porrima.lef: can't read line $line" }
+        if {![dict size [dict get $lef pins]] || [llength [dict get $lef size]] != 2} {
+            fail "$folder/porrima.lef: no pins or no size"
+        }
+    }
+
+    # Compare the macro, units, outline and origin
+    foreach key {macro class units foreign origin size} {
+        set mine [dict get $ours $key]
+        set yours [dict get $theirs $key]
+        set same [expr {[llength $mine] == [llength $yours]}]
+        foreach a $mine b $yours {
+            if {[string is double -strict $a] && [string is double -strict $b] ? abs($a - $b) > 0.0005 : $a ne $b} { set same 0 }
+        }
+        if {!$same} {
+            fail "porrima.lef: $key is '$mine' in $handoff, '$yours' in $other"
+        } else {
+            set shown [expr {$key eq "size" ? [join $mine " by "] : $mine}]
+            puts "  $key: [expr {$mine eq "" ? "none in either" : "$shown in both"}]"
+        }
+    }
+
+    # Compare the pins by name, direction, use and shapes
+    set names [lsort -unique [concat [dict keys [dict get $ours pins]] [dict keys [dict get $theirs pins]]]]
+    set shapes 0
+    set layers {}
+    foreach name $names {
+        set found {}
+        foreach {folder lef} [list $handoff $ours $other $theirs] {
+            if {![dict exists $lef pins $name]} {
+                fail "porrima.lef: pin $name is missing in $folder"
+                continue
+            }
+            set pin [dict get $lef pins $name]
+            set rects [lsort [lmap rect [dict get $pin rects] {
+                lassign $rect layer xa ya xb yb
+                format "%s %.3f %.3f %.3f %.3f" $layer $xa $ya $xb $yb
+            }]]
+            lappend found [list [dict get $pin direction] [dict get $pin use] $rects]
+        }
+        if {[llength $found] != 2} continue
+        lassign $found mine yours
+        foreach item {direction use} a [lrange $mine 0 1] b [lrange $yours 0 1] {
+            if {$a ne $b} { fail "porrima.lef: pin $name is $item $a in $handoff, $b in $other" }
+        }
+        set only_mine [lmap rect [lindex $mine 2] { if {$rect in [lindex $yours 2]} continue; set rect }]
+        set only_yours [lmap rect [lindex $yours 2] { if {$rect in [lindex $mine 2]} continue; set rect }]
+        if {[llength $only_mine] || [llength $only_yours]} {
+            fail "porrima.lef: pin $name has shapes [join $only_mine {, }] in $handoff only and [join $only_yours {, }] in $other only"
+        }
+        incr shapes [llength [lindex $mine 2]]
+        foreach rect [lindex $mine 2] { dict incr layers [lindex $rect 0] }
+    }
+    puts "  pins: [llength $names] names, $shapes shapes on [join [lsort [dict keys $layers]] {, }], names, directions, uses, layers and rectangles compared"
+    foreach {folder lef} [list $handoff $ours $other $theirs] {
+        puts "  obstructions, not compared: [join [lsort -dictionary [dict keys [dict get $lef obstructions]]] {, }] in $folder"
+    }
+    if {$failures} {
+        puts "handoff-compare: FAIL, $failures differences"
+        exit 1
+    }
+    puts "handoff-compare: PASS, the two abstracts drop into the same place"
+    exit 0
+}
+lassign $argv handoff def
+
 # Stop at once where an input is missing, since nothing else can be judged
-foreach name [concat porrima.v porrima.lef porrima_func.sdc porrima_shift.sdc [lmap {mode corner file} $views {set file}]] {
+set sdc_files [lmap {mode corner file sdc_corner} $views { format porrima_%s_%s.sdc $mode $sdc_corner }]
+foreach name [concat porrima.v porrima.lef $sdc_files [lmap {mode corner file sdc_corner} $views {set file}]] {
     if {![file readable $handoff/$name]} {
         puts "FAIL $handoff/$name is missing"
         exit 1
@@ -93,12 +251,13 @@ if {![llength $inputs] || ![llength $outputs] || [llength $ports] != [llength $i
     fail "porrima.v: expected only inputs and outputs, read [llength $inputs] and [llength $outputs] of [llength $ports]"
 }
 
-# Constraints: evaluate each mode's file with recording stand-ins for the SDC commands
+# Constraints: evaluate each file of a mode and corner with recording stand-ins for the SDC commands
 proc read_constraints {path} {
-    set ::sdc [dict create clocks {} delays {} constants {} hold_cut {} bounded {}]
+    set ::sdc [dict create clocks {} periods {} delays {} constants {} hold_cut {} bounded {}]
     set ::commands {}
     set reader [interp create]
     $reader eval {proc unknown {args} { error "not an SDC command: [lindex $args 0]" }}
+    $reader eval {array unset ::env}
     foreach command {get_ports all_inputs all_outputs get_clocks all_clocks create_clock set_input_delay
             set_output_delay set_case_analysis set_false_path set_max_delay source} {
         $reader alias $command ::stand_in::$command
@@ -150,6 +309,7 @@ namespace eval stand_in {
         set sources [lindex $args end]
         if {$name eq "" || [llength $sources] != 1} { error "create_clock $args: name one clock on one port" }
         dict set ::sdc clocks $name [lindex $sources 0]
+        dict set ::sdc periods $name [option $args -period]
         counted create_clock
     }
     proc set_input_delay {args} { delay input $args; counted set_input_delay }
@@ -158,9 +318,21 @@ namespace eval stand_in {
         set clock [option $arguments -clock]
         if {![dict exists $::sdc clocks $clock]} { error "port delay against $clock, which is no clock of the file" }
         if {[lsearch -glob $arguments -reference_pin] >= 0} { error "port delay with a reference pin" }
-        foreach port [lindex $arguments end] {
+        set words {}
+        for {set at 0} {$at < [llength $arguments]} {incr at} {
+            set word [lindex $arguments $at]
+            if {$word eq "-clock"} {
+                incr at
+            } elseif {![string match -* $word] || [string is double -strict $word]} {
+                lappend words $word
+            }
+        }
+        lassign $words value ports
+        if {[llength $words] != 2 || ![string is double -strict $value]} { error "port delay without one number and one list of ports: $arguments" }
+        set sides [lmap side {max min} { if {"-$side" ni $arguments && ("-max" in $arguments || "-min" in $arguments)} continue; set side }]
+        foreach port $ports {
             if {[dict get $::directions $port] ne $kind} { error "$kind delay on $port, an [dict get $::directions $port]" }
-            dict set ::sdc delays $port $clock 1
+            foreach side $sides { dict set ::sdc delays $port $clock $side $value }
         }
     }
     proc set_case_analysis {value ports} {
@@ -182,19 +354,76 @@ namespace eval stand_in {
     proc counted {command} { dict incr ::commands $command }
 }
 
+# Refuse the former files, which mix the SS and FF arrivals
+foreach mode {func shift} {
+    if {[file exists $handoff/porrima_$mode.sdc]} {
+        fail "porrima_$mode.sdc mixes the SS and FF arrivals and must not be handed off"
+    }
+}
 set constraints {}
 foreach mode {func shift} {
-    set read [read_constraints $handoff/porrima_$mode.sdc]
-    dict set constraints $mode $read
-    set count [tcl::mathop::+ {*}[dict values [dict get $read commands]]]
-    puts "constraints porrima_$mode.sdc: $count commands, clocks [dict keys [dict get $read clocks]],\
-        [dict size [dict get $read delays]] ports with a budget, [dict size [dict get $read constants]] held by case analysis"
+    foreach corner {ss ff} {
+        set file porrima_${mode}_$corner.sdc
+        set read [read_constraints $handoff/$file]
+        dict set constraints $mode $corner $read
+        set count [tcl::mathop::+ {*}[dict values [dict get $read commands]]]
+        puts "constraints $file: $count commands, clocks [dict keys [dict get $read clocks]],\
+            [dict size [dict get $read delays]] ports with a budget, [dict size [dict get $read constants]] held by case analysis"
+        dict for {port clocks} [dict get $read delays] {
+            dict for {clock sides} $clocks {
+                foreach side {max min} {
+                    if {![dict exists $sides $side]} { fail "$file: $port has no -$side delay against $clock" }
+                }
+            }
+        }
+    }
+
+    # Compare the corners of the mode, which differ only by one clock arrival a clock and side
+    set slow [dict get $constraints $mode ss]
+    set fast [dict get $constraints $mode ff]
+    foreach key {clocks periods constants hold_cut bounded commands} {
+        if {[lsort -stride 2 -index 0 [dict get $slow $key]] ne [lsort -stride 2 -index 0 [dict get $fast $key]]} {
+            fail "porrima_${mode}_ss.sdc and porrima_${mode}_ff.sdc differ in their $key"
+        }
+    }
+    set later {}
+    dict for {port clocks} [dict get $slow delays] {
+        dict for {clock sides} $clocks {
+            dict for {side value} $sides {
+                if {![dict exists $fast delays $port $clock $side]} {
+                    fail "porrima_${mode}_ff.sdc: $port has no -$side delay against $clock"
+                    continue
+                }
+                set difference [expr {$value - [dict get $fast delays $port $clock $side]}]
+                dict lappend later "$clock -$side" [expr {[dict get $directions $port] eq "input" ? $difference : -$difference}]
+            }
+        }
+    }
+    foreach port [dict keys [dict get $fast delays]] {
+        if {![dict exists $slow delays $port]} { fail "porrima_${mode}_ss.sdc: $port has no budget" }
+    }
+    set spans {}
+    dict for {key differences} $later {
+        set low [tcl::mathfunc::min {*}$differences]
+        set high [tcl::mathfunc::max {*}$differences]
+        if {$high - $low > 0.15} {
+            fail "porrima_${mode}_ss.sdc: the $key delays stand from [format %.1f $low] to [format %.1f $high] ps off those at FF, not by one arrival"
+        }
+        if {$low <= 0} {
+            fail "porrima_${mode}_ss.sdc: its $key delays put the clock no later at SS than at FF ([format %.1f $low] ps), as if the files were swapped"
+        }
+        lappend spans [format "%s %+.1f" $key $low]
+    }
+    puts "constraints porrima_${mode}_ss.sdc against porrima_${mode}_ff.sdc: same clocks, exceptions and budgeted ports,\
+        SS arrivals later by [join $spans {, }] ps"
 }
 set clock_ports {}
 set resets {}
-dict for {mode read} $constraints {
-    dict for {clock port} [dict get $read clocks] { dict set clock_ports $port $mode }
-    dict for {port value} [dict get $read hold_cut] { dict set resets $port $mode }
+dict for {mode corners} $constraints {
+    dict for {corner read} $corners {
+        dict for {clock port} [dict get $read clocks] { dict set clock_ports $port $mode }
+        dict for {port value} [dict get $read hold_cut] { dict set resets $port $mode }
+    }
 }
 
 # Liberty: for each pin its direction and its timing groups as {related_pin timing_type}
@@ -287,11 +516,12 @@ set setups {setup_rising setup_falling}
 set holds {hold_rising hold_falling}
 set launches {rising_edge falling_edge}
 
-foreach {mode corner file} $views {
+foreach {mode corner file sdc_corner} $views {
     set pins [read_liberty $handoff/$file]
-    set read [dict get $constraints $mode]
+    set read [dict get $constraints $mode $sdc_corner]
+    set sdc_file porrima_${mode}_$sdc_corner.sdc
     set groups [tcl::mathop::+ {*}[lmap pin [dict keys $pins] { llength [dict get $pins $pin arcs] }]]
-    puts "liberty $file ($mode, $corner): [dict size $pins] pins, $::buses buses, $groups timing groups"
+    puts "liberty $file ($mode, $corner, against $sdc_file): [dict size $pins] pins, $::buses buses, $groups timing groups"
     foreach pin [dict keys $pins] {
         if {![dict exists $::directions $pin]} { fail "$file: pin $pin is no port of the netlist" }
     }
@@ -338,7 +568,7 @@ foreach {mode corner file} $views {
 
         # Data ports: checks against the clock port of each clock that the constraints name
         if {![llength $clocks]} {
-            fail "$file: $direction $port has no budget in porrima_$mode.sdc"
+            fail "$file: $direction $port has no budget in $sdc_file"
             continue
         }
         set mode_ports [dict values [dict get $read clocks]]
@@ -354,7 +584,7 @@ foreach {mode corner file} $views {
                 set others [lsort -unique [lmap arc [arcs_of $pins $port $types] {
                     if {[lindex $arc 0] ni $mode_ports} continue; lindex $arc 0 }]]
                 if {[llength $others]} {
-                    note "$file: $port has its budget against $clock in porrima_$mode.sdc, but its $kind arcs go to $others, the clock of the registers it meets"
+                    note "$file: $port has its budget against $clock in $sdc_file, but its $kind arcs go to $others, the clock of the registers it meets"
                 } else {
                     fail "$file: $direction $port has no $kind arc [expr {$direction eq "input" ? "to" : "from"}] $clock_port"
                 }
@@ -427,36 +657,16 @@ foreach macro $macros {
 set half [expr {$die_height / 2.0}]
 
 # Abstract LEF
-set lef_pins {}
-set obstructions {}
-set size {}
-set file [open $handoff/porrima.lef]
-set pin ""
-set layer ""
-set in_obs 0
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro] && $macro ne "porrima"} { fail "porrima.lef: macro $macro, not porrima" }
-    if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} { set size [list $width $height] }
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-        dict set lef_pins $pin [dict create direction "" use SIGNAL rects {}]
-        continue
-    }
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1; set pin ""; continue }
-    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin ""; continue }
-    if {[regexp {^\s*END\s*$} $line] && $in_obs} { set in_obs 0; continue }
-    if {$pin ne "" && [regexp {^\s*DIRECTION\s+(\w+)} $line -> direction]} { dict set lef_pins $pin direction [string tolower $direction] }
-    if {$pin ne "" && [regexp {^\s*USE\s+(\w+)} $line -> use]} { dict set lef_pins $pin use $use }
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
-    if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> xa ya xb yb]} {
-        set rect [list $layer $xa $ya $xb $yb]
-        if {$pin ne ""} {
-            dict set lef_pins $pin rects [concat [dict get $lef_pins $pin rects] [list $rect]]
-        } elseif {$in_obs} {
-            dict lappend obstructions $layer [lrange $rect 1 end]
-        }
-    }
+set lef [read_lef $handoff/porrima.lef]
+foreach line [dict get $lef unread] {
+    fail "porrima.lef: can't read line $line"
 }
-close $file
+if {[dict get $lef macro] ne "porrima"} {
+    fail "porrima.lef: macro [dict get $lef macro], not porrima"
+}
+set lef_pins [dict get $lef pins]
+set obstructions [dict get $lef obstructions]
+set size [dict get $lef size]
 set supplies [dict filter $lef_pins script {name pin} { expr {[dict get $pin use] in {POWER GROUND}} }]
 puts "lef porrima.lef: size [join $size { by }] um, [dict size $lef_pins] pins ([dict size $supplies] supply),\
     obstructions on [lsort -dictionary [dict keys $obstructions]]"
