@@ -40,7 +40,23 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # landing checks
-ci: function place equivalence early check-floorplan check-floorplan-bad reset-sim reset-sim-bad
+# The 900 MHz grade takes its pins from the 800 MHz placement, so the two are placed in turn and checked side by side.
+CI_LEVELS := porrima porrima_900
+ci: function
+	$(MAKE) --no-print-directory LEVEL=porrima place
+	$(MAKE) --no-print-directory LEVEL=porrima_900 place
+	@status=0; pids=""; \
+	for level in $(CI_LEVELS); do \
+	    echo "ci: checking $$level, log in build/ci_$$level.log"; \
+	    $(MAKE) --no-print-directory LEVEL=$$level level-checks > build/ci_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(CI_LEVELS); do echo "== $$level"; grep -v "^\[" build/ci_$$level.log | tail -40; done; \
+	exit $$status
+	$(MAKE) --no-print-directory check-floorplan-bad reset-sim reset-sim-bad
+
+# placed netlist, early sign-off checks and floorplan of one level
+level-checks: equivalence early check-floorplan
 
 # feed points of the IR-drop check, from the final DEF
 power-sources:
@@ -49,11 +65,22 @@ power-sources:
 # every stage from a clean checkout to GDS, then the sign-off and the project's own checks
 # The project's checks run even when the sign-off finds a miss; the target
 # then fails with the sign-off's status.
-signoff: final handoff
-	$(MAKE) power-sources
+# Both levels are built in turn, because the 900 MHz grade takes its pins from the 800 MHz placement,
+# and their sign-off runs go side by side.
+signoff:
+	$(MAKE) --no-print-directory LEVEL=porrima final handoff power-sources
+	$(MAKE) --no-print-directory LEVEL=porrima_900 final handoff power-sources
 	status=0; \
-	$(MAKE) signoff-run || status=$$?; \
-	$(MAKE) project-checks reset-sim handoff-check handoff-readback || status=1; \
+	$(MAKE) --no-print-directory LEVEL=porrima signoff-run > build/signoff_porrima.log 2>&1 & first=$$!; \
+	sleep 120; \
+	$(MAKE) --no-print-directory LEVEL=porrima_900 signoff-run > build/signoff_porrima_900.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	tail -40 build/signoff_porrima.log build/signoff_porrima_900.log; \
+	for level in porrima porrima_900; do \
+	    $(MAKE) --no-print-directory LEVEL=$$level project-checks handoff-check handoff-readback || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff-compare reset-sim || status=1; \
 	exit $$status
 
 # the whole sign-off, its figures recorded in runs/signoff.csv

@@ -12,7 +12,7 @@ LAYOUT_MAKE = $(PLACE_AND_ROUTE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
     DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) FLOW_VARIANT=base
 LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
 
-.PHONY: cts route final handoff handoff-check handoff-check-bad handoff-readback routed-report routed-picture
+.PHONY: cts route final handoff handoff-check handoff-check-bad handoff-compare handoff-readback routed-report routed-picture floorplan-picture
 
 # Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
@@ -53,7 +53,8 @@ final: route
 	    python3 flow/gds_without_time.py $(FINAL_GDS) && \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl)
 
-# hand-off views: constraints that stand alone, then timing views and abstract, one mode and corner a session
+# hand-off views: constraints that stand alone, one file a mode and corner, then timing views and abstract,
+# one mode and corner a session, the slow views from the SS files and the fast views from the FF files
 # The shift views are written too, because the chip times its scan chains through the four copies on
 # scan_clk, and the functional views hold scan_clk at 0 and so carry no arc to it.
 HANDOFF_WORK := $(LAYOUT_WORK)/handoff
@@ -71,7 +72,9 @@ handoff: final
 	$(call layout_stage,handoff,$(HANDOFF_INPUTS),$(HANDOFF)/porrima.gds, \
 	    rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
 	    scripts/handoff_constraints.sh $(FINAL_DEF) $(FINAL_SPEF) $(HANDOFF_WORK) $(HANDOFF) && \
-	    for mode in func shift; do grep -v "^set_driving_cell" $(HANDOFF)/porrima_$$mode.sdc > $(LAYOUT_RESULTS)/6_views_$$mode.sdc; done && \
+	    for mode in func shift; do for corner in ss ff; do \
+	        grep -v "^set_driving_cell" $(HANDOFF)/porrima_$${mode}_$$corner.sdc > $(LAYOUT_RESULTS)/6_views_$${mode}_$$corner.sdc; \
+	    done; done && \
 	    rm -f $(addprefix $(LAYOUT_RESULTS)/,$(HANDOFF_VIEWS)) && \
 	    { $(call view_session,func,slow) $(call view_session,func,fast) \
 	      $(call view_session,shift,slow) $(call view_session,shift,fast) wait; } && \
@@ -88,16 +91,24 @@ HANDOFF_BAD = $(BAD_WORK)/handoff
 handoff-check:
 	$(HANDOFF_CHECK) $(HANDOFF) $(FINAL_DEF)
 
-# The check must fail on copies of the hand-off with one port taken out of a Liberty view or of the abstract.
+# The check must fail on copies of the hand-off with one port taken out of a Liberty view or of the abstract,
+# and the comparison on an abstract with one pin moved along its edge.
 handoff-check-bad:
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef $(HANDOFF_BAD)/moved
 	@for view in liberty lef; do ln -s $(CURDIR)/$(HANDOFF)/* $(HANDOFF_BAD)/$$view/; done
 	@rm $(HANDOFF_BAD)/liberty/porrima_func_slow.lib $(HANDOFF_BAD)/lef/porrima.lef
 	tclsh tests/cases/handoff_drop_port.tcl liberty $(HANDOFF)/porrima_func_slow.lib $(HANDOFF_BAD)/liberty/porrima_func_slow.lib host_req_valid
 	tclsh tests/cases/handoff_drop_port.tcl lef $(HANDOFF)/porrima.lef $(HANDOFF_BAD)/lef/porrima.lef mem_resp_valid
+	tclsh tests/cases/handoff_move_pin.tcl $(HANDOFF)/porrima.lef $(HANDOFF_BAD)/moved/porrima.lef mem_resp_valid 0 1.44
 	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/liberty,handoff_liberty,^FAIL porrima_func_slow.lib: no pin host_req_valid)
 	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/lef,handoff_lef,^FAIL porrima.lef: no pin mem_resp_valid)
-	@echo "handoff-check-bad: PASS, the check fails on both bad views"
+	$(call expect_failure,handoff-compare,HANDOFF_OTHER=$(HANDOFF_BAD)/moved,handoff_moved_pin,^FAIL porrima.lef: pin mem_resp_valid has shapes)
+	@echo "handoff-check-bad: PASS, the check fails on both bad views and the comparison on the moved pin"
+
+# the abstract against that of another speed grade, which must drop into the same place
+HANDOFF_OTHER ?= build/porrima_900/handoff
+handoff-compare:
+	$(HANDOFF_CHECK) --compare $(HANDOFF_OTHER) $(HANDOFF)
 
 # hand-off constraints read back on the hand-off netlist, one mode and corner a session
 READBACK_WORK = $(LAYOUT_WORK)/handoff/readback
@@ -120,3 +131,8 @@ routed-report:
 routed-picture: final
 	ROUTED_DEF=$(FINAL_DEF) PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit runs/routed_picture.tcl
+
+# the committed floorplan picture of a level: macros, placed cells and the clock tree, drawn from its final DEF
+floorplan-picture: final
+	ROUTED_DEF=$(FINAL_DEF) PICTURE=runs/floorplan_$(LEVEL).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit runs/floorplan_picture.tcl
