@@ -5,3 +5,8 @@ export OFFSET_TABLE = $(DESIGN_DIR)/../signoff/offsets_900.csv
 
 # power grid: M5 and M6 straps at half the pitch, for the SRAM power scaled to 900 MHz
 export PDN_STRAP_PITCH = 2.7
+
+# clock tree: a non-default rule on the upper half of the tree's levels, whose wider wires took about 12 ps
+# off the nominal arrival in a trial route
+export CTS_ARGS = -root_buf $(CTS_ROOT_BUFFER) -tree_buf $(CTS_ROOT_BUFFER) -buf_list "$(CTS_LEAF_BUFFERS)" \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -max_slew 60 -apply_ndr half
