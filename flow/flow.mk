@@ -70,8 +70,10 @@ place: floorplan $(PIN_SOURCE)
 	    || { tail -20 $(FLOW_LOGS)/3_3_export.log; exit 1; })
 
 # the 800 MHz grade's placement, whose pins a later level takes
+# BUILD is given again, because a BUILD on the command line would otherwise pass to this make and place the
+# 800 MHz grade into the other level's folder.
 pins-800:
-	$(MAKE) --no-print-directory LEVEL=porrima place
+	$(MAKE) --no-print-directory LEVEL=porrima BUILD=build place
 
 # setup and hold at placement, with the worst endpoints
 place-timing: place
