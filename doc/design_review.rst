@@ -292,8 +292,9 @@ Speed grade 900 MHz
 The plan of the 900 MHz grade, ``porrima_900``, was read against its locked
 limits and against the results of the 800 MHz grade. Its slack figures are
 estimates, those of the 800 MHz grade's layout run 19 less 139 ps, the
-difference of the two core periods. Each row stays open until the runs of
-the grade exist. LR11 was found on the 800 MHz grade's hand-off constraints
+difference of the two core periods. The status of each row is that of layout run 30 and
+sign-off run 11, of the release 1.1 ``make signoff`` (``runs/grade_900.rst``).
+LR11 was found on the 800 MHz grade's hand-off constraints
 and its fix applies to both grades.
 
 .. list-table::
@@ -321,7 +322,10 @@ and its fix applies to both grades.
        inputs of the address mux.
      - Clock-tree check (insertion, skew, offsets) on the routed database
        of the 900 MHz grade, path groups at SS and FF
-     - open
+     - passes in part: synthesis at 1,111 ps met the tag address (+48.9 ps at
+       SS, +31.0 ps of hold at FF) with the tag macro 20 ps late and no
+       offset on merge entries; insertion 332.2 ps. The nominal arrival is
+       298.6 ps, not 250 ps, and is listed in ``signoff/pending``
    * - SG2
      - The plan's list of misses left out the lookup return into the data
        macro addresses, at -41 ps on D0 and -21, -15 and -8 ps on D1 to
@@ -333,7 +337,9 @@ and its fix applies to both grades.
        and the hold cost of each is counted.
      - Path groups by macro at SS and FF, offset table with the hold cost
        of each row
-     - open
+     - passes: each data macro has its own row (+30, +15, +20, +20 ps), its
+       hold cost is counted, and hold into the data macros is +11.4 ps at
+       FF
    * - SG3
      - Scaled by 900/800, the IR drop comes to about 2.97% on VDD and
        3.13% on VSS, over the limit on VSS. Wider M7 straps would change
@@ -343,7 +349,7 @@ and its fix applies to both grades.
        denser or wider on both rails.
      - Sign-off IR check with the scaled SRAM power, and the check of pins
        and outline against the 800 MHz grade's final layout
-     - open
+     - passes: sign-off run 11 gives 1.76% on VDD and 1.50% on VSS with the M5 and M6 straps at 2.7 um; the frozen pins check passes, but the M7 VSS straps end 0.108 um further north than the 800 MHz grade's (listed)
    * - SG4
      - The integration notes tolerate ``cfg_clk`` 25 ps either way from
        ``core_clk``, from +48.6 ps of cfg-to-core setup at 800 MHz. At
@@ -355,7 +361,8 @@ and its fix applies to both grades.
        and the ``cfg_clk`` tree comes down with the ``core_clk`` tree.
      - Path groups h.cfg_to_core and h.core_to_cfg at SS and FF, integration
        notes
-     - open
+     - passes: +65.0 and +137.7 ps of setup at SS, +49.7 and +46.5 ps of
+       hold at FF (cfg to core, core to cfg)
    * - SG5
      - The outline is fixed. The 800 MHz grade started at 56.45% against the
        floorplan check's 56% within 1%. Synthesis at 1,111 ps and sizing can
@@ -366,7 +373,8 @@ and its fix applies to both grades.
        is reported, not held to 56%. Vt swaps are preferred to upsizing.
      - Floorplan check of the 900 MHz grade (outline, pins, keep-outs,
        layers, chains) with the utilization reported
-     - open
+     - passes: the floorplan check of the grade in ``make ci`` reports
+       56.42% and passes outline, pins, keep-outs, layers and chains
    * - LR11
      - Read back at SS, the 800 MHz grade's functional hand-off SDC gives
        -49.2 ps of hold on input paths (-57.8 ps in shift mode), because
@@ -379,4 +387,4 @@ and its fix applies to both grades.
        Setup and hold are read back at both corners, each with its own
        file.
      - ``make handoff-readback`` on both grades
-     - open
+     - passes: read back on the release build at its own corner, hold at SS from the inputs is +49.6 ps (func) and +44.9 ps (shift) on the 800 MHz grade and +44.9 and +40.2 ps on the 900 MHz grade

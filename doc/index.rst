@@ -2,8 +2,8 @@ Porrima-SGE
 ===========
 
 Porrima-SGE is the indirection-vector gather engine of the CXL
-memory-expansion controller, built as the flat ASAP7 block ``porrima`` at
-800 MHz with eight SRAM macros. A host read of a line in a remapped window
+memory-expansion controller, built as the flat ASAP7 block ``porrima`` with
+eight SRAM macros, in an 800 MHz and a 900 MHz grade. A host read of a line in a remapped window
 returns a dense line gathered from memory through an index vector.
 
 .. toctree::
@@ -14,8 +14,10 @@ returns a dense line gathered from memory through an index vector.
    protocol
    integration
    offsets
+   offsets_900
    design_review
    release_notes
+   release_notes_1_1
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +40,14 @@ returns a dense line gathered from memory through an index vector.
    * - Clock offsets
      - The scheduled clock offsets, the path each one serves and the
        candidates not taken
+   * - Clock offsets, 900 MHz grade
+     - The 900 MHz grade's clock offsets, with their slacks and hold cost
    * - Design review
      - Findings of the plan's review, their fixes and the tests that cover
        them
    * - Release notes
      - What release 1.0 contains, its hand-off files and figures, and what
        stays open
+   * - Release notes 1.1
+     - The 900 MHz grade, the hand-off constraints by corner, both grades'
+       hand-off files and figures, and what stays open

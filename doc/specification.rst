@@ -877,8 +877,8 @@ be placed in one chip floorplan. It is signed off as a level of its own,
 ``porrima_900``, against its own locked limits, and that sign-off holds its
 pins and outline to the final layout of the 800 MHz grade.
 
-The figures of this section are planned. Measured figures are added once the
-grade has been built.
+The figures of this section are planned. As built, at its end, gives the
+measured ones.
 
 What stays and what changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1137,3 +1137,29 @@ take the 900 MHz grade past 57%. Its floorplan check therefore checks the
 outline, the pins, the keep-outs, the layers and the scan chains, and
 reports the utilization without holding it to 56%. The hold-buffer and SLVT
 limits of Other targets bound the growth.
+
+As built
+~~~~~~~~
+
+Layout run 30, the grade's build in the release 1.1 sign-off, closed
+differently from the plan. Synthesis against the 1,111 ps period built the
+window-table crossing, the index adder and the merge-table paths with fewer
+levels, and no group missed setup after the first route (+31.8 ps at SS in
+layout run 22). The means that the grade needed were the hold of the core to
+cfg crossing, a small clock schedule and the grid.
+
+* The tree was not shortened. Seven changes were tried, and the nominal
+  arrival stays at 298.6 ps, about 48 ps over the aim. The late offsets are
+  therefore small (+20 ps on the data tag macro, +15 to +30 ps on the data
+  macros), and the latest sink arrives at 332.2 ps, under the 350 ps limit.
+* The index tag macro is clocked 60 ps early, as in the 800 MHz grade. No
+  merge entry carries an offset.
+* The crossings are repaired with 25 ps more uncertainty in the flow, and
+  keep at least +46.5 ps of hold at FF and +65.0 ps of setup at SS.
+* The M5 and M6 straps are at 2.7 um, half the 800 MHz pitch, on both
+  rails, and the M7 straps are unchanged.
+* The SLVT share is 10.79% of cells and the hold buffers take 4.57% of
+  standard-cell area. The starting utilization is 56.42%.
+
+The runs are recorded in ``runs/grade_900.rst``, and the offsets in the
+Porrima-SGE clock offsets, 900 MHz grade.

@@ -38,6 +38,15 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 19     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 20     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 21     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+22     GDS               +30.3     0         +7.8 ps   0         0      9,460 cells, 9,193 macros
+23     GDS               +29.9     0         +7.5 ps   0         -      9,412 cells, 9,193 macros
+24     GDS               +27.5     0         +9.1 ps   0         0      9,520 cells, 9,193 macros
+25     GDS               +29.0     0         +5.5 ps   0         0      800 MHz netlist, see the record
+26     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+27     GDS               +38.1     0         +3.9 ps   0         0      not measured
+28     GDS               +37.1     0         +8.8 ps   0         0      9,525 cells, 9,193 macros
+29     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+30     GDS               +37.1     0         +8.8 ps   0         0      9,525 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -54,6 +63,19 @@ release commit ``9599a26``, whose final DEF differs from run 19's only in the
 name of one net. The picture ``routed.png`` is drawn from run 19's final DEF by
 ``routed_picture.tcl`` (``make routed-picture``), with the supply grid left
 out.
+
+Runs 22 to 25, 27, 28 and 30 are the 900 MHz grade (``LEVEL=porrima_900``),
+timed against its own 1,111 ps period, and runs 26 and 29 the 800 MHz grade
+rebuilt (``runs/grade_900.rst``). Run 25 placed the 800 MHz netlist under the
+900 MHz settings by a fault of the build folder variable, so its figures are
+not the 900 MHz grade's. Runs 26 and 27 are ``make signoff`` of commit
+``d75c412``, stopped when run 27 failed the offset check, and runs 29 and 30
+are ``make signoff`` of the release 1.1 commit ``e8784cc``. Runs 26 and 29
+give release 1.0's final DEF again, and run 30 gives run 28's. The picture
+``floorplan_porrima_900.png`` is drawn from run 28's final DEF by
+``floorplan_picture.tcl`` (``make LEVEL=porrima_900 floorplan-picture``),
+with the macros, the placed cells and the clock nets, and with signal wires,
+supply grid and fill left out.
 
 Records
 -------
@@ -74,6 +96,11 @@ Records
   found by the sign-off run on run 7, and the one buffer that run 8 adds.
 - ``path_groups.rst``: setup and hold of every path group on run 9, the
   SRAM paths split by macro, out and in.
+  The 900 MHz grade's groups at placement and after the first route (run
+  22) are in the same record.
+- ``grade_900.rst``: the 900 MHz grade from its first placement and route
+  (run 22) to the release (run 30): crossings, clock schedule, grid, the
+  clock tree attempts and the offsets that routing moved.
 - ``sram_sensitivity.rst``: the SS-to-TT ratio of the kit's cells and run
   9 timed with every SRAM arc scaled by it, an estimate outside sign-off.
 - ``clock_schedule.rst``: the clock offset table, tried on run 9's netlist

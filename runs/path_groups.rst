@@ -297,3 +297,91 @@ address, whose capture clock now passes the offset's delay cell, cut from
                      26.53    2.16 1545.75 ^ u_back.u_databuf.u_tag.u_macro/clk (fakeram7_256x34)
                             -50.00 1482.00   library setup time
                                      68.99   slack (MET)
+
+900 MHz grade, layout run 22
+----------------------------
+
+Layout run 22 is the first placement and route of the 900 MHz grade
+(``runs/grade_900.rst``), with the same groups timed at placement (``make
+LEVEL=porrima_900 path-groups-placed``, ideal clocks and wires estimated
+from placement) and after the first route (``make LEVEL=porrima_900
+path-groups``, propagated clocks and extracted parasitics). The constraints
+are those of the grade, so every slack is against the 1,111 ps period.
+Depth is that of the routed worst setup path. Hold at placement is left out,
+because it means little before the tree.
+
+===========================  ================  ================  ===============  =========  =====
+Group                        Setup SS, placed  Setup SS, routed  Hold FF, routed  Endpoints  Depth
+===========================  ================  ================  ===============  =========  =====
+all                          -1.6              +31.8             +7.8             23,340     24
+a                            +164.7            +143.7            +256.1           3,072      9
+b                            +44.6             +129.4            +113.8           3,264      11
+c.read                       +101.9            +116.1            +318.9           240        13
+c.address                    +43.6             +43.9             +35.8            8          24
+d.data                       +794.8            +772.4            +172.0           512        0
+d.tag                        +148.0            +62.8             +281.3           41         18
+d.line                       +11.7             +33.2             +15.6            376        33
+e.fakeram_256x128.address    +55.7             +50.1             +65.6            32         24
+e.fakeram_256x128.data       +405.4            +442.0            +16.1            512        4
+e.fakeram_256x128.enable     +349.1            +265.4            +31.4            8          12
+e.fakeram7_256x34.address    +43.6             +43.9             +35.8            8          24
+e.fakeram7_256x34.data       +123.0            +127.7            +47.9            33         10
+e.fakeram7_256x34.enable     +272.3            +185.9            +69.2            2          13
+e.fakeram7_64x256.address    +226.1            +225.6            +28.0            12         12
+e.fakeram7_64x256.data       +504.1            +435.7            +18.7            512        4
+e.fakeram7_64x256.enable     +348.0            +332.6            +35.9            4          11
+e.fakeram7_64x28.address     +233.2            +225.4            +20.9            6          13
+e.fakeram7_64x28.data        +435.4            +332.7            +20.4            28         10
+e.fakeram7_64x28.enable      +280.5            +264.7            +65.1            2          12
+f.in                         +57.4             +47.0             +13.3            1,092      21
+f.out                        +43.6             +38.4             +10.5            3,137      24
+g.host.in                    +187.7            +97.2             +23.4            864        5
+g.host.out                   +142.8            +114.2            +29.9            525        5
+g.memory.in                  +185.3            +94.8             +25.0            523        3
+g.memory.out                 +180.7            +126.4            +44.5            50         4
+g.control.in                 +208.6            +137.9            +15.9            1,358      4
+g.control.out                +208.6            +137.9            +15.9            41         4
+h.cfg_to_core                +44.9             +31.8             +29.8            157        24
+h.core_to_cfg                +297.6            +265.6            +18.4            19         1
+===========================  ================  ================  ===============  =========  =====
+
+The worst paths were:
+
+::
+
+    placed, setup  -1.6 ps  depth 41  u_index.lookup_index_base[0] -> u_index.request_line[39]
+    routed, setup +31.8 ps  depth 24  u_cfg.window[1].start_lo[2] -> u_window.index_base_q[1] (cfg_clk to core_clk)
+    routed, setup +33.2 ps  depth 33  u_index.line_data_q[289] -> u_addrgen.lane_line_q[63] (index line register)
+    routed, setup +38.4 ps  depth 24  u_back.u_merge.outstanding_q[1] -> u_back.u_databuf.tag_q[31] (out of the merge table)
+    routed, setup +43.9 ps  depth 24  u_back.u_merge.outstanding_q[1] -> u_back.u_databuf.u_tag.u_macro/addr_in[6]
+    routed, hold   +7.8 ps            u_back.u_slots.slot[3].position[9].data[14] -> slot[5].position[9].data[5]/SI
+    routed, hold  +18.4 ps            h.core_to_cfg, short of the 25 ps that the tolerated cfg_clk skew needs
+
+Every group met setup after the first route. The plan's misses of 40 to
+90 ps did not appear, because synthesis against the 1,111 ps period built
+the index adder, the merge-table compare and the crossing with fewer levels
+(depth 21 to 33 where run 19 had 23 to 39). The fixes planned from these
+paths were therefore the hold of the core to cfg crossing, the clock
+schedule, which runs 22 and 23 set from the SRAM groups below, and the
+grid, not logic speed. Paths out of and into each SRAM instance:
+
+=============================================  ================  ===============  =========  =====
+Instance and side                              Setup SS, routed  Hold FF, routed  Endpoints  Depth
+=============================================  ================  ===============  =========  =====
+u_back.u_databuf.data[0].u_data.u_macro out    +183.6            +269.9           3,072      7
+u_back.u_databuf.data[0].u_data.u_macro in     +60.7             +23.9            138        24
+u_back.u_databuf.data[1].u_data.u_macro out    +176.1            +256.1           3,072      7
+u_back.u_databuf.data[1].u_data.u_macro in     +61.0             +18.1            138        24
+u_back.u_databuf.data[2].u_data.u_macro out    +162.6            +256.8           3,072      7
+u_back.u_databuf.data[2].u_data.u_macro in     +52.8             +18.1            138        24
+u_back.u_databuf.data[3].u_data.u_macro out    +143.7            +270.6           3,072      9
+u_back.u_databuf.data[3].u_data.u_macro in     +50.1             +16.1            138        24
+u_back.u_databuf.u_tag.u_macro out             +116.1            +318.9           240        13
+u_back.u_databuf.u_tag.u_macro in              +43.9             +35.8            43         24
+u_index.u_data_high.u_macro out                +773.1            +172.3           256        0
+u_index.u_data_high.u_macro in                 +229.7            +21.0            264        12
+u_index.u_data_low.u_macro out                 +772.4            +172.0           256        0
+u_index.u_data_low.u_macro in                  +225.6            +18.7            264        12
+u_index.u_tag.u_macro out                      +62.8             +281.3           41         18
+u_index.u_tag.u_macro in                       +225.4            +20.4            36         13
+=============================================  ================  ===============  =========  =====

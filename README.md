@@ -9,66 +9,78 @@ data line buffer and their tags), built from hand-written Verilog to GDS at
 800 MHz and signed off in modes `func` and `shift` at the SS and FF corners.
 The controller carries four instances, one per DDR5 channel pair.
 
-![Routed layout of release 1.0 (layout run 19, which run 21 repeats)](runs/routed.png)
+![Routed layout of release 1.0 (layout run 19, which runs 21, 26 and 29 repeat)](runs/routed.png)
+
+## Grades
+
+The block comes in two speed grades, built from the same RTL into the same
+149.040 by 223.560 um outline with the same pins, so that either drops into
+one chip floorplan.
+
+| grade | sign-off level | core_clk | build folder | offset table |
+|---|---|---|---|---|
+| 800 MHz, DDR5-6400 controllers | `porrima` | 1,250 ps | `build/` | `doc/offsets.rst` |
+| 900 MHz, DDR5-7200 controllers | `porrima_900` | 1,111 ps | `build/porrima_900/` | `doc/offsets_900.rst` |
+
+Make targets take `LEVEL=porrima` (the default) or `LEVEL=porrima_900`.
+The 900 MHz grade's settings are in `flow/porrima_900.mk`, and
+`flow/levels.mk` holds what differs between the levels.
+
+![Floorplan of the 900 MHz grade with its placed cells and clock tree, routing left out (layout run 28, which run 30 repeats)](runs/floorplan_porrima_900.png)
 
 ## Status
 
-This is **release 1.0**, commit `9599a26`, and the design is **signed
-off**. `make signoff` ran once from a clean checkout of that commit, placed
-beside the locked limits, and ended with exit 0 after 2 hours 19 minutes: it built
-layout run 21 from the RTL, wrote the hand-off views, and sign-off run 5
-ended in SIGNOFF PASS (lock compared and passed). The project's own checks,
-the four-state reset check, the hand-off view check and the read-back of the
-hand-off constraints passed on the same database. The figures below come
-from that run, and `runs/signoff.csv` is its record. Layout run 21 has the
-same final DEF as layout run 19 but for the name of one net, so the
-path-group and what-if figures of run 19 hold for it. No item is pending, so there is no `signoff/pending` or
-`tb/pending`. The release notes are in `doc/release_notes.rst`. The
-commits after the release commit change no input of the build: they add
-this README, the run records and the documents that report the run.
+This is **release 1.1**, commit `e8784cc`. The 900 MHz grade is **not signed off**, and the release run did not finish. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 29 (800 MHz) and 30 (900 MHz), wrote both hand-offs and ran sign-off runs 10 (`porrima`) and 11 (`porrima_900`) side by side. Run 11 ended in SIGNOFF PASS. Run 10 ended in SIGNOFF PASS too, on a layout whose final DEF, netlist and parasitics are release 1.0's. The make target was still in its own project checks when the session ended and was stopped with it, so its exit status is not recorded. The same project checks, run beside it on the same build, passed on both levels (outline, clock tree, offsets, hold share, Vt share and the scan shift through all 16 chains), and so did the hand-off view check, but `make handoff-compare` failed: the 900 MHz abstract's VSS straps end 0.108 um north of the 800 MHz grade's, so the two grades' supply pins are not the same shapes. `signoff/pending` lists that miss and the nominal clock arrival of the 900 MHz grade. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit change no input of the layout build: they add this README, the run records, the documents that report the run and the `signoff/pending` row of the abstract comparison.
 
-The block closes with a clock schedule: the data tag macro is clocked 20 ps
-late, the four data macros 15 ps late and the index tag macro 60 ps early,
-each for the SRAM path with the least setup slack (`doc/offsets.rst`). The
-plan's other candidates serve no path on this design and are listed as not
-taken.
+The 800 MHz grade closes with the clock schedule of release 1.0 and its
+layout is unchanged: layout run 29 gave release 1.0's final DEF, netlist
+and parasitics bit for bit. The 900 MHz grade closed by synthesis against
+the 1,111 ps period, a clock schedule of its own (the data tag macro 20 ps
+late, the data macros 15 to 30 ps late, the index tag macro 60 ps early),
+crossings repaired for the tolerated cfg_clk skew, and M5 and M6 straps at
+half the pitch for its scaled SRAM power. Its nominal clock arrival stays
+near 298 ps against the plan's aim of about 250 ps, which
+`signoff/pending` lists; the insertion limit of 350 ps holds
+(`runs/grade_900.rst`).
 
-The RTL changed once after its freeze at commit `3b0b48a`: each clock mux
-now instantiates one fixed `AO22x2_ASAP7_75t_SL` cell instead of a
-behavioural select. The outline stayed as frozen, 149.040 by 223.560 um
-(1 wide by 1.5 tall), and the block is flat, so timing across a hierarchy
-does not apply inside it.
-
-Figures on the SRAM paths, power and IR drop rest on the kit's typical-only
-fakeram timing views and on the specification's power figure for each
-macro, so they are estimates. `make ci` passed on a clean checkout of the
-release commit with an empty HOME, in 13 minutes.
+The RTL and the testbench are those of release 1.0. Figures on the SRAM
+paths, power and IR drop rest on the kit's typical-only fakeram timing
+views and on the specification's power figure for each macro (scaled by
+900/800 on the 900 MHz grade), so they are estimates. `make ci` passed on a clean checkout of the release commit with an empty HOME, in 26 minutes while other runs shared the machine.
 
 ## Targets and measured results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| All-hit latency, two lines a dense line | at most 16 cycles | 9 cycles | bench `+test=workload`; sign-off run 5 goals |
-| All-hit rate, two lines a dense line | at most 2.0 cycles a line | 2.000 (sliding pattern 2.000) | bench `+test=workload`, `+test=repeat`; sign-off run 5 goals |
-| Testbench runs on the RTL | all pass | 11 of 11 | sign-off run 5 |
-| Coverage, lines and branches | at least 90% | 100% of 483 lines, 100% of 261 branches | sign-off run 5 (11 runs) |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | sign-off run 5 |
-| Setup, func, SS with 5% OCV | at least 0 | +52.7 ps (func SS); shift +3,821 ps | sign-off run 5, layout run 21 |
-| Hold, every mode, SS and FF | at least 0 | +7.6 ps (FF, func and shift) | sign-off run 5, layout run 21 |
-| Die area | at most 33,319.4 um2 | 33,319.4 um2 (149.040 x 223.560 um) | sign-off run 5 goals |
-| Starting utilization | 56% | 56.45% | layout run 21, `make project-checks` |
-| Outline, height over width | 1.5 | 1.5000 | layout run 21 |
-| core_clk insertion delay at SS | at most 350 ps | 344.3 ps | layout run 21 |
-| Skew among flip-flops outside the schedule | at most 80 ps | 56.7 ps | layout run 21 |
-| Scheduled offsets, SRAM clocks and merge loop | within 120 ps, table matches the layout | 3 rows, 6 SRAM pins, largest 60.1 ps, every pin within 3.2 ps of its row | layout run 21, `doc/offsets.rst` |
-| SRAM paths with the macros slowed by the kit's SS/TT ratio | non-negative (aim) | +52.0 ps or more (estimate) | layout run 19, `make sram-whatif` |
-| Hold buffers, share of cell area | under 10% | 4.20% | layout run 21 |
-| SLVT share of cells | at most 32% | 8.70% | layout run 21 |
-| Scan chains | 16, near-equal | 16 chains of 543 to 696, all shifted | layout run 21, scan shift simulation |
-| Routing layers | M1 to M7 | M1 to M7, 0 router violations | layout run 21 |
-| Static IR drop per rail | at most 3% | 2.64% on VDD, 2.78% on VSS (estimate, SRAM power from the specification) | sign-off run 5, layout run 21 |
-| DRC, LVS | kit deck, no new class | DRC and LVS pass, 0 violations outside the stock classes | sign-off run 5, layout run 21 |
-| Cell count | about 50,000 placed instances (estimate) | 46,141 synthesized cells at first synthesis, 59,804 placed instances | first synthesis, layout run 21 |
+Figures of the 800 MHz grade come from sign-off run 10 and layout run 29, and
+those of the 900 MHz grade from sign-off run 11 and layout run 30, both of
+one `make signoff` of commit `e8784cc`, unless the row says otherwise.
+
+| target | limit | 800 MHz, `porrima` | 900 MHz, `porrima_900` | run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off runs 10 and 11 |
+| All-hit latency, two lines a dense line | at most 16 cycles | 9 cycles | 9 cycles | bench `+test=workload`, goals |
+| All-hit rate, two lines a dense line | at most 2.0 cycles a line | 2.000 (sliding pattern 2.000) | 2.000 (sliding pattern 2.000) | bench `+test=workload`, `+test=repeat`, goals |
+| Testbench runs on the RTL | all pass | 11 of 11 | 11 of 11, at the 1.111 ns period | sign-off runs 10 and 11 |
+| Coverage, lines and branches | at least 90% | 100% of 483 lines, 100% of 261 branches | 100% of 483 lines, 100% of 261 branches | sign-off runs 10 and 11 |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off runs 10 and 11 |
+| Setup, func, SS with 5% OCV | at least 0 | +52.7 ps (func SS); shift +3,821 ps | +50.0 ps (func SS); shift +3,810 ps | sign-off runs 10 and 11 |
+| Hold, every mode, SS and FF | at least 0 | +7.6 ps (FF) | +8.2 ps (FF) | sign-off runs 10 and 11 |
+| cfg_clk against core_clk at the pins | +-25 ps tolerated: 25 ps of setup at SS and hold at FF on the crossings | +48.6 ps setup (layout run 19) | +65.0 / +137.7 ps setup, +49.7 / +46.5 ps hold | layout run 28 (= 30), `make path-groups` |
+| Die area | at most 33,319.4 um2 | 33,319.4 um2 | 33,319.4 um2, outline and pins held to the 800 MHz layout | goals, frozen check of run 11 |
+| Starting utilization | 56% (800 MHz); reported (900 MHz) | 56.45% | 56.42% | layout runs 29 and 30, `make project-checks` |
+| Outline, height over width | 1.5 | 1.5000 | 1.5000 | layout runs 29 and 30 |
+| core_clk insertion delay at SS | at most 350 ps | 344.3 ps | 332.2 ps | layout runs 29 and 30 |
+| core_clk nominal arrival at SS | about 250 ps (900 MHz aim) | 315.7 ps | 298.6 ps, listed in `signoff/pending` | layout runs 29 and 30 |
+| Skew among flip-flops outside the schedule | at most 80 ps | 56.7 ps | 48.0 ps | layout runs 29 and 30 |
+| Scheduled offsets, SRAM clocks and merge loop | within 120 ps, table matches the layout | 3 rows, largest 60.1 ps, every pin within 3.2 ps | 6 rows, largest 59.1 ps, every pin within 7.2 ps | layout runs 29 and 30, `doc/offsets.rst`, `doc/offsets_900.rst` |
+| SRAM paths with the macros slowed by the kit's SS/TT ratio | non-negative (aim) | +52.0 ps or more (estimate) | +21.6 ps or more (estimate) | layout runs 19 and 28, `make sram-whatif` |
+| Hold buffers, share of cell area | under 10% | 4.20% | 4.57% | layout runs 29 and 30 |
+| SLVT share of cells | at most 32% | 8.70% | 10.79% | layout runs 29 and 30 |
+| Scan chains | 16, near-equal | 16 chains of 543 to 696, all shifted | 16 chains of 543 to 696, all shifted | layout runs 29 and 30, scan shift simulation |
+| Routing layers | M1 to M7 | M1 to M7, 0 router violations | M1 to M7, 0 router violations | layout runs 29 and 30 |
+| Static IR drop per rail | at most 3% | 2.64% on VDD, 2.78% on VSS (estimate) | 1.76% on VDD, 1.50% on VSS (estimate) | sign-off runs 10 and 11 |
+| Power in the workload run, TT | (recorded) | 54.9 mW, 46.6 mW of it in the SRAMs (estimate) | 61.9 mW, 52.3 mW of it in the SRAMs (estimate) | sign-off runs 10 and 11 |
+| DRC, LVS | kit deck, no new class | DRC pass (0 violations, 47,600 markers in stock rules), LVS pass | DRC pass (0 violations, 70,442 markers in stock rules), LVS pass | sign-off runs 10 and 11 |
+| Cell count | about 50,000 placed instances (estimate) | 46,141 synthesized cells at first synthesis, 59,804 placed | 46,559 synthesized cells, 62,137 placed instances | first synthesis, layout runs 29 and 30 |
 
 The cell count is close to the estimate at `LANES` = 8, so the lane count
 stays at 8. The merge table is 16% over its planned cells and the line
@@ -78,10 +90,10 @@ assembly 21% under (`runs/synthesis.rst`).
 
 | criterion | result | run |
 |---|---|---|
-| A table of every intentional clock offset, with its path and reason, that matches the routed database, every offset within limit | `doc/offsets.rst` and `signoff/offsets.csv`: 3 rows; the offset check passes with every pin within 3.2 ps of its row and the largest offset 60.1 ps, under 120 ps | layout run 21, `make project-checks` in `make signoff` |
-| Hold-buffer share from the final routed database | 4.20% of standard-cell area, under 10% | layout run 21, `make check-hold-share` |
-| The all-hit run, each dense line's elements in two lines: at most 16 cycles of latency and one line every two cycles | 9 cycles, 2.000 cycles a line | `+test=workload`, sign-off run 5 goals |
-| Hand-over views | GDS, abstract LEF, Liberty of both modes at SS and FF, SDC by mode, netlist, SPEF and the offset table, written by `make handoff`; `make handoff-check` passes and the SDC read back gives func setup +49.0 ps at SS and hold +9.4 ps at FF, shift setup +3,819 ps and hold +9.4 ps (sign-off +52.7, +7.6, +3,821 and +7.6 ps) | layout run 21, `make signoff` |
+| A table of every intentional clock offset, with its path and reason, that matches the routed database, every offset within limit | 800 MHz: `doc/offsets.rst` and `signoff/offsets.csv`, 3 rows, every pin within 3.2 ps, largest 60.1 ps. 900 MHz: `doc/offsets_900.rst` and `signoff/offsets_900.csv`, 6 rows, every pin within 7.2 ps, largest 59.1 ps. All under 120 ps | layout runs 29 and 30, `make project-checks` in `make signoff` |
+| Hold-buffer share from the final routed database | 4.20% (800 MHz) and 4.57% (900 MHz) of standard-cell area, under 10% | layout runs 29 and 30, `make check-hold-share` |
+| The all-hit run, each dense line's elements in two lines: at most 16 cycles of latency and one line every two cycles | 9 (release 1.0) and 9 cycles, 2.000 (sliding pattern 2.000) and 2.000 (sliding pattern 2.000) cycles a line | `+test=workload`, goals of sign-off runs 10 and 11 |
+| Hand-over views | GDS, abstract LEF, Liberty of both modes at SS and FF, SDC by mode and corner, netlist, SPEF and the offset table of each grade, written by `make handoff`; `make handoff-check` passes on both; `make handoff-compare` fails, because the 900 MHz VSS straps end 0.108 um further north (listed); the SDC read back at each corner on the release build gives func setup +49.0 / +37.9 ps and hold +29.4 / +29.3 ps at SS and hold +9.4 / +8.8 ps at FF (800 / 900 MHz; sign-off +52.7 / +50.0 and +7.6 / +8.2 ps) | layout runs 29 and 30, `make signoff` |
 
 ## Building
 
@@ -94,23 +106,28 @@ lists with the step that each one runs.
 
 | command | what it does | time on 8 cores |
 |---|---|---|
-| `make ci` | the landing checks, also run by `.ci/run` (the test command) | about 13 minutes |
+| `make ci` | the landing checks of both levels, also run by `.ci/run` (the test command) | about 16 minutes |
 | `make bench` | the eleven testbench runs on the RTL | about 2 minutes |
 | `make model` | the merge-table protocol models (outside CI, needs rumur) | about 3 minutes |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitching | about 1 minute |
 | `make final` | clock tree with the offsets, routing, fill, final database, DEF, SPEF and GDS | about 4 minutes |
-| `make handoff` | GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC by mode and corner and offset table in `build/handoff/` | about 5 minutes |
+| `make handoff` | GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC by mode and corner and offset table in `build/handoff/` (`build/porrima_900/handoff/` with `LEVEL=porrima_900`) | about 5 minutes |
+| `make handoff-compare` | the two grades' abstracts against each other: size, pin names, layers and shapes | seconds |
 | `make path-groups`, `make sram-whatif` | setup and hold by path group, and the SRAM what-if, on the routed database | about 2 minutes |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off, the sign-off, the project's own checks and the hand-off checks | about 2 hours 19 minutes |
+| `make path-groups-placed` | the same groups on the placed design, with ideal clocks | about 1 minute |
+| `make floorplan-picture` | the picture of a level's macros, placed cells and clock tree, from its final DEF | about 1 minute |
+| `make signoff` | both levels from a clean checkout to GDS and the hand-off, their sign-off side by side, the project's own checks and the hand-off checks | over 2 hours 45 minutes for both levels |
 
 `make ci` runs the sign-off's lock, design, bench, coverage and mutant checks,
-the flow through global placement (which fails on an unconstrained endpoint, a
+then, for each level, the flow through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an open supply), the
 equivalence proof of the placed netlist against the RTL, the sign-off's early
 checks on the placed layout, the floorplan and scan check, and the four-state
 reset check, the last two also on a bad input that must fail.
 `make project-checks-bad`, `make handoff-check-bad` and
 `make path-groups-bad` show the project's own checks failing on bad inputs.
+The floorplan check holds the 800 MHz grade's starting utilization to 56%
+and reports the 900 MHz grade's, whose outline is the 800 MHz grade's.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -120,8 +137,10 @@ the content of its inputs changes.
 The specification is in `doc/`: `doc/specification.rst` (the plan, with the
 floorplan and clocking), `doc/interface.rst` (ports, registers and ordering,
 complete enough to verify from), `doc/integration.rst` (what the chip team
-needs, with the hand-off files), `doc/offsets.rst` (the clock offset table),
+needs, with the hand-off files, for both grades), `doc/offsets.rst` and
+`doc/offsets_900.rst` (the clock offset tables),
 `doc/design_review.rst`, `doc/protocol.rst` (the merge-table protocol
-models) and `doc/release_notes.rst`. Run records are in `runs/`, with the
-runs table in `runs/README.rst`. Open items are listed in `signoff/pending`
-when a check fails.
+models), `doc/release_notes.rst` (release 1.0) and
+`doc/release_notes_1_1.rst`. Run records are in `runs/`, with the runs
+table in `runs/README.rst`; the 900 MHz grade's runs are in
+`runs/grade_900.rst`. Open items are listed in `signoff/pending`.
