@@ -16,7 +16,13 @@ if {[info exists ::env(PDN_STRAP_PITCH)] && $::env(PDN_STRAP_PITCH) ne ""} {
     set strap_pitch $::env(PDN_STRAP_PITCH)
 }
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+# The M6 offset (PDN_M6_OFFSET) keeps the top VSS strap inside the core at that pitch, since the M7 straps reach
+# the furthest M6 strap, and one outside the core would lengthen the supply pins.
+set m6_offset 0.513
+if {[info exists ::env(PDN_M6_OFFSET)] && $::env(PDN_M6_OFFSET) ne ""} {
+    set m6_offset $::env(PDN_M6_OFFSET)
+}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

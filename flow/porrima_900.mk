@@ -5,6 +5,9 @@ export OFFSET_TABLE = $(DESIGN_DIR)/../signoff/offsets_900.csv
 
 # power grid: M5 and M6 straps at half the pitch, for the SRAM power scaled to 900 MHz
 export PDN_STRAP_PITCH = 2.7
+# M6 straps three M6 tracks (0.192 um) lower than the 800 MHz grade's, so that the top VSS strap (at 221.373 um with
+# the 800 MHz offset) stays inside the core and the M7 VSS straps end at the core edge as in the 800 MHz grade
+export PDN_M6_OFFSET = 0.321
 
 # clock tree: a non-default rule on the upper half of the tree's levels, whose wider wires took about 12 ps
 # off the nominal arrival in a trial route
