@@ -16,15 +16,20 @@ Offsets
 Slacks are the worst setup slack at SS, in ps, of the path group served,
 with the functional-mode constraints of the grade and the extracted
 parasitics of the routed database. "Without" is layout run 22, built with an
-empty table, and "with" is layout run 28, built with the table below. Run 28
+empty table, and "with" is layout run 34, built with the table below. Run 34
 also repairs the clock crossings with the tolerated ``cfg_clk`` skew and has
 the grade's own grid and tree, so its netlist is not run 22's, and the
 difference between the two columns is not exactly the offset. The what-if
-column is run 28 timed with every SRAM arc scaled by 1.3391, the SS-to-TT
+column is run 34 timed with every SRAM arc scaled by 1.3391, the SS-to-TT
 delay ratio of the kit's own standard cells, an estimate outside sign-off.
 The hold cost is the number of hold buffers at FF that serve the row's paths
-in run 28, less the number in run 22 (``make offset-hold-cost``), so it is
-negative where run 28 needed fewer.
+in run 34, less the number in run 22 (``make offset-hold-cost``), so it is
+negative where run 34 needed fewer.
+
+The layout step builds the rows in the table's order. The index tag row
+comes first, because it moves its buffer up the tree, onto a net that also
+drives the data macros' buffers, and the rows after it are then trimmed
+with that load in place.
 
 .. list-table::
    :header-rows: 1
@@ -38,75 +43,79 @@ negative where run 28 needed fewer.
      - With
      - What-if
      - Hold cost
-   * - ``u_back.u_databuf.u_tag.u_macro/clk``
-     - +20
-     - Lookup return into the data tag macro's address
-     - Tightest SRAM path. The tag read side had +116 ps (+64 ps in the
-       what-if).
-     - +43.9
-     - +48.9
-     - +31.9
-     - none
-   * - ``u_back.u_databuf.data*0*.u_data.u_macro/clk``
-     - +30
-     - Lookup return into the address of data macro 0
-     - Its read through the crossbar had +184 ps (+132 ps in the what-if).
-     - +60.7
-     - +78.3
-     - +61.4
-     - 17 buffers, 1.59 um2
-   * - ``u_back.u_databuf.data*1*.u_data.u_macro/clk``
-     - +15
-     - Lookup return into the address of data macro 1
-     - Its read through the crossbar had +176 ps. Sized to need no delay
-       cell.
-     - +61.0
-     - +79.4
-     - +62.4
-     - 39 buffers fewer, 3.19 um2 less
-   * - ``u_back.u_databuf.data*2*.u_data.u_macro/clk``
-     - +20
-     - Lookup return into the address of data macro 2
-     - Its read through the crossbar had +163 ps. Sized to need no delay
-       cell.
-     - +52.8
-     - +89.6
-     - +72.7
-     - 62 buffers, 5.02 um2
-   * - ``u_back.u_databuf.data*3*.u_data.u_macro/clk``
-     - +20
-     - Lookup return into the address of data macro 3
-     - Its read through the crossbar had +144 ps, the least of the four.
-       Sized to need no delay cell.
-     - +50.1
-     - +91.4
-     - +74.4
-     - 30 buffers, 2.42 um2
    * - ``u_index.u_tag.u_macro/clk``
      - -60
      - Index tag read through the compare to the request queue
      - Tightest path out of an SRAM in the what-if (+11 ps in run 22). The
-       address side has over +200 ps.
+       address side has over +180 ps.
      - +62.8
-     - +73.7
-     - +21.6
+     - +73.5
+     - +21.4
      - none
+   * - ``u_back.u_databuf.u_tag.u_macro/clk``
+     - +19
+     - Lookup return into the data tag macro's address
+     - Tightest SRAM path. The tag read side had +128 ps (+76 ps in the
+       what-if). What its buffer reaches without a delay cell.
+     - +43.9
+     - +47.2
+     - +30.2
+     - none
+   * - ``u_back.u_databuf.data*0*.u_data.u_macro/clk``
+     - +20
+     - Lookup return into the address of data macro 0
+     - Its read through the crossbar had +154 ps (+102 ps in the what-if).
+       What its buffer reaches without a delay cell.
+     - +60.7
+     - +66.1
+     - +49.1
+     - 23 buffers fewer, 1.73 um2 less
+   * - ``u_back.u_databuf.data*1*.u_data.u_macro/clk``
+     - +35
+     - Lookup return into the address of data macro 1
+     - Its read through the crossbar had +118 ps (+66 ps in the what-if).
+       What its buffer reaches without a delay cell.
+     - +61.0
+     - +81.8
+     - +64.9
+     - 12 buffers, 0.76 um2
+   * - ``u_back.u_databuf.data*2*.u_data.u_macro/clk``
+     - +30
+     - Lookup return into the address of data macro 2
+     - Its read through the crossbar had +115 ps (+62 ps in the what-if).
+       What its buffer reaches without a delay cell.
+     - +52.8
+     - +99.3
+     - +82.4
+     - 28 buffers, 2.16 um2
+   * - ``u_back.u_databuf.data*3*.u_data.u_macro/clk``
+     - +30
+     - Lookup return into the address of data macro 3
+     - Its read through the crossbar had +118 ps (+66 ps in the what-if).
+       What its buffer reaches without a delay cell.
+     - +50.1
+     - +100.8
+     - +83.8
+     - 19 buffers, 1.64 um2
 
-The data macros hang on the tree beside the leaf buffers, so each already
-arrives 10 to 23 ps after the nominal arrival at the tree stage. Runs 23 and
-24 asked for 25 to 40 ps, which the offset step builds with one delay cell
-and a resized buffer. Routed, those cells came out 6 to 16 ps later than the
-tree stage's estimate, and in run 24 two data macros landed 13 and 16 ps
-from their rows, outside the 10 ps that the offset check allows. The rows
-of data macros 1 to 3 are therefore no larger than their own buffer reaches
-without a delay cell. Data macro 0 reaches its +30 ps that way. The address
-side of every data macro keeps over +78 ps at SS.
+The data macros and the data tag hang on the tree beside the leaf buffers,
+so each already arrives 19 to 32 ps after the nominal arrival at the tree
+stage. A delay cell added there routes later than the tree stage's estimate:
+in runs 24, 27 and 31 such cells landed 6 to 16 ps late, outside the 10 ps
+that the offset check allows. Each row but the index tag's is therefore
+what its macro's own buffer reaches without a delay cell, and the offset
+step only trims that buffer's size and threshold voltage. Routed, the data
+macros then land 2 to 6 ps after the tree stage's estimate and the data
+tag about 10 ps before it, relative to the nominal arrival; in run 34 every
+pin is within 7.8 ps of its row. The address side of every data macro keeps
+over +66 ps at SS.
 
 With the schedule, every SRAM group is at non-negative slack in the
-what-if. The least is +21.6 ps, on the index tag read, and the least on an
-address side is +31.9 ps, into the data tag.
+what-if. The least is +21.4 ps, on the index tag read, and the least on an
+address side is +30.2 ps, into the data tag.
 
-The ``core_clk`` nominal arrival is near 298 ps on this grade, about 48 ps
+The ``core_clk`` nominal arrival is near 296 ps on this grade, about 46 ps
 over the plan's aim (runs/grade_900.rst), so the late offsets are kept to
 what fits under the 350 ps insertion limit with the build tolerance. In
-run 28 the latest core_clk sink, a slot flip-flop, arrives at 332.2 ps.
+run 34 the latest core_clk sink, the clock pin of data macro 1, arrives
+at 333.7 ps, and the latest flip-flop at 322.6 ps.

@@ -47,6 +47,10 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 28     GDS               +37.1     0         +8.8 ps   0         0      9,525 cells, 9,193 macros
 29     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 30     GDS               +37.1     0         +8.8 ps   0         0      9,525 cells, 9,193 macros
+31     GDS               not kept  not kept  not kept  not kept  -      not kept, see the record
+32     GDS               not kept  not kept  not kept  not kept  -      not kept, see the record
+33     GDS               not kept  not kept  not kept  not kept  -      not kept, see the record
+34     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -71,7 +75,11 @@ rebuilt (``runs/grade_900.rst``). Run 25 placed the 800 MHz netlist under the
 not the 900 MHz grade's. Runs 26 and 27 are ``make signoff`` of commit
 ``d75c412``, stopped when run 27 failed the offset check, and runs 29 and 30
 are ``make signoff`` of the release 1.1 commit ``e8784cc``. Runs 26 and 29
-give release 1.0's final DEF again, and run 30 gives run 28's. The picture
+give release 1.0's final DEF again, and run 30 gives run 28's. Runs 31 to 34
+are the 900 MHz grade again, after ``make handoff-compare`` found that its
+M7 VSS straps ended 0.108 um past the 800 MHz grade's; they were built in
+one folder in turn, so only run 34's flow report was kept, and the others'
+figures are in the record. The picture
 ``floorplan_porrima_900.png`` is drawn from run 28's final DEF by
 ``floorplan_picture.tcl`` (``make LEVEL=porrima_900 floorplan-picture``),
 with the macros, the placed cells and the clock nets, and with signal wires,
@@ -99,8 +107,8 @@ Records
   The 900 MHz grade's groups at placement and after the first route (run
   22) are in the same record.
 - ``grade_900.rst``: the 900 MHz grade from its first placement and route
-  (run 22) to the release (run 30): crossings, clock schedule, grid, the
-  clock tree attempts and the offsets that routing moved.
+  (run 22) to runs 30 and 34: crossings, clock schedule, grid, the clock
+  tree attempts, the offsets that routing moved and the supply pins.
 - ``sram_sensitivity.rst``: the SS-to-TT ratio of the kit's cells and run
   9 timed with every SRAM arc scaled by it, an estimate outside sign-off.
 - ``clock_schedule.rst``: the clock offset table, tried on run 9's netlist

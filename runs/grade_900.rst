@@ -246,7 +246,59 @@ Sign-off run 11 on run 30 ended in SIGNOFF PASS porrima_900 (29 passed; not appl
     FAIL porrima.lef: pin VSS has shapes M7 ... 2.151 ... 221.409 in build/handoff only and M7 ... 2.151 ... 221.517 in build/porrima_900/handoff only
     handoff-compare: FAIL, 1 differences
 
-The M5 and M6 straps at 2.7 um put the last M6 VSS strap higher, and the M7 VSS straps reach up to it. Sign-off's frozen pins check compares the DEF's pins and passed; the abstract's supply straps are not among them. The miss stands in ``signoff/pending``; its fix is to end the M7 straps at the 800 MHz grade's extent, which needs a new layout and sign-off of the 900 MHz grade.
+The M5 and M6 straps at 2.7 um put a last M6 VSS strap at y = 221.373 um, whose upper edge lies 0.108 um above the core, and the M7 VSS straps reach up to it. Sign-off's frozen pins check compares the DEF's pins and passed; the abstract's supply straps are not among them. Commit ``e8784cc`` is therefore not the release: the fix and a new layout of the 900 MHz grade follow (runs 31 to 34).
+
+Supply pins and schedule again (runs 31 to 34)
+----------------------------------------------
+
+Every run below changes the 900 MHz grade's grid or offset table only; the
+RTL, synthesis and the 800 MHz grade are unchanged, and the 800 MHz
+floorplan database stayed byte for byte the same through each grid change
+(its placement stage found its inputs unchanged).
+
+* Run 31: the M6 straps of the grade start 0.192 um (three M6 tracks) lower
+  (``PDN_M6_OFFSET`` = 0.321 in ``flow/porrima_900.mk``), so the top VSS
+  strap, now at y = 221.181 um, stays inside the core, and the M7 VSS straps
+  end at the core edge, y = 221.409 um, as in the 800 MHz grade. ``make
+  handoff-compare`` passed. The grid moved the placement, and with it the
+  tree: the data macro 1 buffer now arrived 25.5 ps after the nominal
+  arrival at the tree stage, over its +15 ps row, so the offset step moved it
+  up a level and padded it with two delay cells, which routed 16.2 ps late
+  (measured +31.2 ps, outside the 10 ps of the offset check). Insertion was
+  339.3 ps, skew 47.6 ps, and the path groups +37.4 ps of setup at SS and
+  +4.9 ps of hold at FF.
+* Run 32: run 30's M6 offset, with only the strap pairs that lie wholly
+  inside the core (``-number_of_straps`` from the core height), which also
+  ends the M7 VSS straps at the core edge. Its placement differed again, with
+  a nominal arrival of 316.1 ps, 355.8 ps of insertion (over 350 ps) and two
+  offset rows missed (data tag +31.7 ps for +20, data macro 2 +30.5 ps for
+  +20). It was dropped, and the grid of run 31 kept.
+* Run 33: run 31's grid, with the data macro rows set to what each macro's
+  own buffer reaches at the tree stage plus about 4 ps, the routed drift
+  seen on buffers without delay cells (+15, +30, +25 and +25 ps). The tree
+  stage built each row within 2 ps, but the index tag row, last in the
+  table, then moved its buffer up the tree onto the net that also drives the
+  data macros' buffers, which made them 7 ps later after they had been
+  trimmed. Routed, data macros 1 to 3 landed 10.4 to 11.3 ps after their
+  rows, and the offset check failed on the three.
+* Run 34: the index tag row first in the table, so that the data macros are
+  trimmed with its load in place, and the rows set to what each buffer then
+  reaches without a delay cell: data tag +19, data macros +20, +35, +30 and
+  +30, index tag -60 ps (``doc/offsets_900.rst``). Only the index tag row
+  uses a delay cell. The offset check passed with every pin within 7.8 ps of
+  its row (the data tag 7.8 ps early, the data macros 2.3 to 4.7 ps late),
+  and the clock tree check with a nominal arrival of 296.4 ps, 333.7 ps of
+  insertion and 43.4 ps of skew. The flow's report gave +30.6 ps of setup
+  at SS and +5.8 ps of hold at FF; the path groups +30.6 ps and +1.9 ps (on
+  the memory inputs), with the crossings at +57.8 ps (cfg to core) and
+  +177.8 ps (core to cfg) of setup and +50.7 and +41.8 ps of hold. ``make
+  handoff-compare`` passed against the 800 MHz grade's abstract.
+
+The data tag's row is 1 ps under what its buffer reached at the tree stage,
+because its routed arrival comes out about 10 ps earlier, relative to the
+nominal arrival, than the tree stage's estimate in each of runs 31, 33 and
+34, while the data macros' buffers without delay cells come out 2 to 6 ps
+later.
 
 Before and after
 ----------------
