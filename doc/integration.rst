@@ -355,15 +355,13 @@ Speed grade 900 MHz
 
 The 900 MHz grade, ``porrima_900``, is the same block built for a 900 MHz
 ``core_clk``, for controllers of DDR5-7200 channels. Its outline, signal pins and
-M7 VDD straps are those of the 800 MHz grade. Its 14 M7 VSS straps have the
-same positions and width but end at y = 221.517 um, 0.108 um north of the
-800 MHz grade's 221.409 um. A chip M8 rail that meets the VSS straps of one
-grade meets those of the other. Its hand-off views are written to a folder of their
+M7 VDD and VSS straps, which are its supply pins, are those of the 800 MHz
+grade, each strap from y = 2.151 um to 221.409 um. Its hand-off views are written to a folder of their
 own, ``build/porrima_900/handoff/``, with the same file names (the offset
 table is ``offsets_900.csv``) and the same cell name, ``porrima``, so the
 chip netlist does not change between grades. ``make handoff-compare`` checks
-that the two abstracts have the same size and the same pins, with their
-names, layers and shapes. The grade is described in the
+that the two abstracts have the same size and the same pins, supply
+straps included, with their names, layers and shapes. The grade is described in the
 Porrima-SGE specification, Speed grade 900 MHz.
 
 .. list-table::
@@ -436,31 +434,31 @@ rail every 20 um over the block, and the same limit of 3% on each rail.
      - Value
    * - ``core_clk`` arrival at the flip-flops, SS
      - Insertion at most 350 ps
-     - 284.3 ps earliest, 300.4 ps mean, 332.2 ps latest
+     - 280.8 ps earliest, 300.0 ps mean, 322.6 ps latest
    * - ``core_clk`` arrival at the flip-flops, FF
      -
-     - 181.1 ps earliest, 193.1 ps mean, 220.8 ps latest
+     - 181.0 ps earliest, 192.5 ps mean, 209.2 ps latest
    * - ``cfg_clk`` arrival at the flip-flops, SS and FF
      - Balanced with ``core_clk``
-     - 296.1 ps mean at SS, 187.6 ps mean at FF
+     - 290.4 ps mean at SS, 183.4 ps mean at FF
    * - Power in the workload run, at TT
      -
-     - 61.9 mW, 52.3 mW of it in the SRAMs, from VDD and returned through VSS (sign-off run 11, estimate)
+     - 61.9 mW, 52.3 mW of it in the SRAMs, from VDD and returned through VSS (sign-off run 13, estimate)
    * - Static IR drop
      - Within 3% on each rail
-     - 1.76% on VDD, 1.50% on VSS (sign-off run 11, estimate)
+     - 1.77% on VDD and 1.47% on VSS (sign-off run 13, estimate)
    * - Clock offsets
      - SRAM clock pins and merge-table flip-flops only, each within 120 ps
        of nominal
-     - Six SRAM clock pins, from -60 to +30 ps (Porrima-SGE clock offsets,
-       900 MHz grade), every pin within 7.2 ps of its row
+     - Six SRAM clock pins, from -60 to +35 ps (Porrima-SGE clock offsets,
+       900 MHz grade), every pin within 7.8 ps of its row
 
 The arrivals are measured by ``make LEVEL=porrima_900 clock-arrivals`` on
-layout run 28, whose final DEF layout run 30 repeats. The SRAM clock pins
-arrive from 239.4 ps to 328.4 ps at SS and from 153.7 ps to 216.2 ps at FF,
-with their offsets. The ``core_clk`` mean is 15.4 ps earlier than the
-800 MHz grade's at SS (300.4 against 315.8 ps) and 8.1 ps earlier at FF
-(193.1 against 201.2 ps). A chip clock tree balanced for one grade sees that
+layout run 34, whose final DEF layout run 36 repeats. The SRAM clock pins
+arrive from 241.0 ps to 333.7 ps at SS and from 154.5 ps to 216.8 ps at FF,
+with their offsets. The ``core_clk`` mean is 15.8 ps earlier than the
+800 MHz grade's at SS (300.0 against 315.8 ps) and 8.7 ps earlier at FF
+(192.5 against 201.2 ps). A chip clock tree balanced for one grade sees that
 much skew at the other grade's pins, so balance it for the grade that you
 place.
 

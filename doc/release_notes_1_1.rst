@@ -1,16 +1,23 @@
 Porrima-SGE release 1.1
 =======================
 
-Release 1.1 of Porrima-SGE is commit ``e8784cc``. It adds the 900 MHz
+Release 1.1 of Porrima-SGE is commit ``5983cfe``. It adds the 900 MHz
 speed grade, ``porrima_900``, for controllers of DDR5-7200 channels, beside
 the 800 MHz grade of release 1.0, ``porrima``. Both grades are built from the
 same RTL into the same outline with the same pins, so either drops into one
 chip floorplan. Every figure and file below comes from one ``make signoff``
 of that commit, from a clean checkout placed beside the locked limits. That
-run built both levels, ran their sign-off side by side and then the
-project's own checks, and was stopped with the session in its project checks, after sign-off runs 10 and 11 had both ended in SIGNOFF PASS. The commits after the release commit
-change no input of the build. They add the records and documents that
-report the run, these notes among them.
+run built both levels (layout runs 35 and 36), ran their sign-off side by
+side (sign-off runs 12 and 13), then the project's own checks, the hand-off
+checks of each level, the comparison of the two abstracts and the
+four-state reset check, and ended with exit status 0 after 2 hours 43 minutes. The commits after the release
+commit change no input of the build. They add the records and documents
+that report the run, these notes among them.
+
+An earlier release commit, ``e8784cc``, signed off both levels too, but its
+900 MHz abstract's M7 VSS straps ended 0.108 um north of the 800 MHz
+grade's. That commit is not a release; the fix is described under The
+900 MHz grade.
 
 Contents
 --------
@@ -40,14 +47,16 @@ Changes since release 1.0
   delays carried the FF arrival. The Liberty views are written from the
   files of their own corner and come out byte for byte as in release 1.0.
 * ``make handoff-compare`` holds the two grades' abstracts to the same size
-  and pins.
+  and pins, supply straps included.
+* The power grid takes the M6 strap offset from a level setting
+  (``PDN_M6_OFFSET``); unset, it is release 1.0's.
 
 The 800 MHz grade
 -----------------
 
 The layout scripts changed only where a level sets a value, and each value
-left unset gives release 1.0's command. Layout run 29, the 800 MHz grade of the release run, gave release 1.0's
-final DEF, netlist and parasitics bit for bit, so its sign-off, run 10, judged
+left unset gives release 1.0's command. Layout run 35, the 800 MHz grade of the release run, gave release 1.0's
+final DEF, netlist and parasitics bit for bit, so its sign-off, run 12, judged
 the released layout again.
 
 ``make handoff`` writes the 800 MHz grade's files to ``build/handoff/``. The
@@ -96,21 +105,24 @@ The 900 MHz grade
 The 900 MHz grade is built by ``make LEVEL=porrima_900``. Synthesis runs
 against the 1,111 ps period, and the grade's layout settings
 (``flow/porrima_900.mk``) give it its own offset table, M5 and M6 straps at
-half the 800 MHz pitch, and a non-default rule on the upper half of the
-clock tree. Its flow repairs the paths between ``core_clk`` and
-``cfg_clk`` with 25 ps more uncertainty, for the tolerated ``cfg_clk`` skew.
-Layout run 30 met every timing, clock, offset and area target that the
-project measures itself, and sign-off run 11 judged the rest (figures
-below). Its VSS straps differ from the 800 MHz grade's, as listed below. The runs that led there are
-recorded in ``runs/grade_900.rst``.
+half the 800 MHz pitch, its M6 straps three tracks lower so that every one
+lies inside the core and the M7 supply straps end where the 800 MHz grade's
+do, and a non-default rule on the upper half of the clock tree. Its flow
+repairs the paths between ``core_clk`` and ``cfg_clk`` with 25 ps more
+uncertainty, for the tolerated ``cfg_clk`` skew. Its offset table is built
+in order, the index tag row first, and each late row is what its macro's
+buffer reaches without a delay cell. Layout run 36 met every timing, clock,
+offset and area target that the project measures itself, and sign-off run
+13 judged the rest (figures below). Its final DEF is that of layout run 34.
+The runs that led there are recorded in ``runs/grade_900.rst``.
 
-Sign-off run 11: SIGNOFF PASS. Setup +50.0 ps (func SS), hold +8.2 ps, crossings +65.0 / +137.7 ps of setup and +49.7 / +46.5 ps of hold, insertion 332.2 ps and skew 48.0 ps at SS, nominal arrival 298.6 ps (aim about 250 ps, listed), six offsets from -60 to +30 ps within 7.2 ps of their rows, hold buffers 4.57% and SLVT 10.79%, IR 1.76% on VDD and 1.50% on VSS, workload power 61.9 mW, all-hit latency 9 cycles and 2.000 cycles a line. ``make handoff-compare`` fails on the VSS straps (Open and listed).
+Sign-off run 13: SIGNOFF PASS. Setup +35.4 ps (func SS) and +3,817 ps (shift), hold +4.5 ps (shift, FF; +5.8 ps in func), IR 1.77% on VDD and 1.47% on VSS and workload power 61.9 mW (estimates), DRC (0 violations, 71,923 markers in the rules that stock blocks break too) and LVS pass. Crossings +57.8 / +177.8 ps of setup and +50.7 / +41.8 ps of hold (path groups), insertion 333.7 ps and skew 43.4 ps at SS, nominal arrival 296.4 ps (aim about 250 ps, listed), six offsets from -60 to +35 ps within 7.8 ps of their rows, hold buffers 4.40% and SLVT 10.78%, all-hit latency 9 cycles and 2.000 cycles a line.
 
 ``make LEVEL=porrima_900 handoff`` writes the 900 MHz grade's files to
 ``build/porrima_900/handoff/``, with the same names and the same cell,
-``porrima``. ``make handoff-compare`` finds its abstract of the same size and
-with the same signal pins as the 800 MHz grade's, but its 14 VSS straps end
-0.108 um further north (Open and listed).
+``porrima``. The abstract, ``porrima.lef``, is byte for byte the 800 MHz grade's (the same
+SHA-256), so both grades have the same size, signal pins and supply straps,
+and ``make handoff-compare`` passes.
 
 .. list-table::
    :header-rows: 1
@@ -119,45 +131,49 @@ with the same signal pins as the 800 MHz grade's, but its 14 VSS straps end
    * - File
      - SHA-256
    * - ``porrima.gds``
-     - ``381c1952dce0ef79e84c78c58d436d691b39a581ae570d46b0984543c5f7ed01``
+     - ``8e335f479ea07266f0d90ea97a67ad7475438f332d2870030fb8fe2792fbbd21``
    * - ``porrima.lef``
-     - ``8d74f07558e9020590d793eb7e15906c5941aa8f77710101b1b8aa7c7249db3d``
+     - ``f8f5fb3a87b77ee412aeefe8076f924e1a06c36b72d9bf2b5c0f3b82168fa7d8``
    * - ``porrima_func_slow.lib``
-     - ``091a091c10f7fd82720a975f3e7ad95027e473c9f4dcd9062e20bf94be79c249``
+     - ``ebba337dcf07cc02a18f24c811999207f5eb684991815783939a72b963751f84``
    * - ``porrima_func_fast.lib``
-     - ``77bcb331a9d9d3ddc3af63a085e9fea99e67b234b2305310dac4a06606914ada``
+     - ``bd0a80d70be00823d17021d8db638a816925738cc35cc916f0e42a36aaaba6b6``
    * - ``porrima_shift_slow.lib``
-     - ``030aafcd76efbee02368ab7f9ce8be1f50b2e78a66f3196b87eaa6460210d20d``
+     - ``4de00b6adc1a52f9ca16daebe6c3ad09933d1a94365a59a0e0c958abd5f69c23``
    * - ``porrima_shift_fast.lib``
-     - ``dd905906d64953b675c6ae5c844851f9e7ccd41ef727570d22dba5bd32beb4a9``
+     - ``ce8eca4a9461774ddb9d50c05da00c099690fd17bea19918b398e822053bde5f``
    * - ``porrima_func_ss.sdc``
-     - ``fdfbde474ecaeca5fa77531766847f9be233d1900579361a7122eff342b6e06d``
+     - ``61625747506673746b5258d1d2bcf4fd7e0fa3c2bcab2bffea256022e11ab7aa``
    * - ``porrima_func_ff.sdc``
-     - ``fd0e0d74a2a446548e43f1ad331a3031414774d5315de901305caf44f9a4fc4d``
+     - ``e8c9397795033bf3221297fe540fc0e441b061e72d77f18ffb477247eab463b2``
    * - ``porrima_shift_ss.sdc``
-     - ``41125d61e80dcfdf122734006d98382267b0a7938d57a1ff3270fa55ff0e109f``
+     - ``347f9e30345f2968ec531d2c6364a3024cf7ed69a26a6c1c5c1698001fa86dfc``
    * - ``porrima_shift_ff.sdc``
-     - ``42ae0053b43745234d40d2f5b90612218a0fb69a918ac8b80f4ff95b57544eb3``
+     - ``61fcd60a690912bce41483a934f305465240f7e63d859fa77dacc3ebc58f99f8``
    * - ``porrima.v``
-     - ``854ee9655396c188ccec7ca583866647d7ad1f7ab775e34680644d756c6e80b7``
+     - ``a701d4e25d992a8b558ba650586d982b1963b2adef0da87bb2e3235816fd7606``
    * - ``porrima.spef``
-     - ``59187bc61c0fb1c174bab058d86f6d774105135aee8bf67b63cf63b73a539fd2``
+     - ``5f1fac51ac99e977f3783ba2a31edd0e11a33529f7da716af5d7cc2c441dd7db``
    * - ``offsets_900.csv``
-     - ``364d2c4de8d41368a39a0ae18e95668a3fc3895f490317765a86a7e6ac472b27``
+     - ``3fa3035b294d8637fb82bffddd4bd1f1570a63335011129962047e7b24f8afe3``
 
 Open and listed
 ---------------
 
-* The 900 MHz grade's nominal ``core_clk`` arrival is 298.6 ps at SS, about
-  48 ps over the plan's aim of 250 ps. Seven changes to the tree were tried
+* The 900 MHz grade's nominal ``core_clk`` arrival is 296.4 ps at SS, about
+  46 ps over the plan's aim of 250 ps. Seven changes to the tree were tried
   and none brought it down on the grade's own netlist
-  (``runs/grade_900.rst``). The insertion limit holds (332.2 ps), and
+  (``runs/grade_900.rst``). The insertion limit holds (333.7 ps), and
   ``signoff/pending`` lists the aim with its figure.
 * The offset step estimates the clock tree before routing, and a delay cell
-  that it adds lands 6 to 16 ps later once routed. The data macros of the
-  900 MHz grade are therefore scheduled no later than their own buffers
-  reach without a delay cell (+15 to +30 ps), smaller than their address
-  paths could use.
+  that it adds lands 6 to 16 ps later once routed; the data tag lands about
+  10 ps earlier than estimated. The data macros of the 900 MHz grade are
+  therefore scheduled at what their own buffers reach without a delay cell
+  (+20 to +35 ps), and the data tag row (+19 ps) is 7.8 ps from its pin,
+  within the offset check's 10 ps but with the least margin of the six.
+* Each change to the 900 MHz grade's grid moved its placement and clock
+  tree, so its offset table fits this layout and must be set again if the
+  grid or placement changes (runs 31 to 34).
 * The tree attempts of ``runs/grade_900.rst`` were timed on the 800 MHz
   netlist and placement, because a build folder set on make's command line
   reached the make that places the 800 MHz grade. The release commit's
@@ -170,8 +186,7 @@ Open and listed
 * The kit's sequential Liberty stops ``scan_clk`` at every clock gate in
   OpenSTA once ``scan_en`` is held at 1. The read-back uses copies without
   that condition, as the sign-off does.
-* The 900 MHz abstract's 14 VSS straps end at y = 221.517 um, 0.108 um north of the 800 MHz grade's (``make handoff-compare``), so the supply pins are not exactly the same shapes. Listed in ``signoff/pending``.
-* ``make signoff`` of the release commit did not finish: both sign-off runs ended in SIGNOFF PASS, and the run was stopped with the session in its own project checks. The same checks, run beside it on the release build, passed, and the abstract comparison failed as listed above.
+* Hold at FF on the 900 MHz grade is thin: sign-off run 13 gives +4.5 ps (shift) and +5.8 ps (func) at FF, against +8.2 ps in sign-off run 11, and the memory inputs have +1.9 ps in the project's path groups, and the SDC read back gives +6.6 ps at FF and +26.0 ps at SS on the inputs, against +44.9 ps at SS in the first release attempt.
 * The DRC deck runs on 69 of the die's 345 windows in each sign-off run, so most of either layout is not checked by it.
 
 Estimates

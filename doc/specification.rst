@@ -1141,24 +1141,25 @@ limits of Other targets bound the growth.
 As built
 ~~~~~~~~
 
-Layout run 30, the grade's build in the release 1.1 sign-off, closed
-differently from the plan. Synthesis against the 1,111 ps period built the
+Layout run 36, the grade's build in the release 1.1 sign-off (its final
+DEF is layout run 34's), closed differently from the plan. Synthesis against the 1,111 ps period built the
 window-table crossing, the index adder and the merge-table paths with fewer
 levels, and no group missed setup after the first route (+31.8 ps at SS in
 layout run 22). The means that the grade needed were the hold of the core to
 cfg crossing, a small clock schedule and the grid.
 
 * The tree was not shortened. Seven changes were tried, and the nominal
-  arrival stays at 298.6 ps, about 48 ps over the aim. The late offsets are
-  therefore small (+20 ps on the data tag macro, +15 to +30 ps on the data
-  macros), and the latest sink arrives at 332.2 ps, under the 350 ps limit.
+  arrival stays at 296.4 ps, about 46 ps over the aim. The late offsets are
+  therefore small (+19 ps on the data tag macro, +20 to +35 ps on the data
+  macros), and the latest sink arrives at 333.7 ps, under the 350 ps limit.
 * The index tag macro is clocked 60 ps early, as in the 800 MHz grade. No
   merge entry carries an offset.
 * The crossings are repaired with 25 ps more uncertainty in the flow, and
-  keep at least +46.5 ps of hold at FF and +65.0 ps of setup at SS.
+  keep at least +41.8 ps of hold at FF and +57.8 ps of setup at SS.
 * The M5 and M6 straps are at 2.7 um, half the 800 MHz pitch, on both
-  rails, and the M7 straps are unchanged.
-* The SLVT share is 10.79% of cells and the hold buffers take 4.57% of
+  rails, with the M6 straps 0.192 um lower than the 800 MHz grade's so that
+  each lies inside the core, and the M7 straps are unchanged.
+* The SLVT share is 10.78% of cells and the hold buffers take 4.40% of
   standard-cell area. The starting utilization is 56.42%.
 
 The runs are recorded in ``runs/grade_900.rst``, and the offsets in the

@@ -51,6 +51,8 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 32     GDS               not kept  not kept  not kept  not kept  -      not kept, see the record
 33     GDS               not kept  not kept  not kept  not kept  -      not kept, see the record
 34     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
+35     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+36     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -79,8 +81,11 @@ give release 1.0's final DEF again, and run 30 gives run 28's. Runs 31 to 34
 are the 900 MHz grade again, after ``make handoff-compare`` found that its
 M7 VSS straps ended 0.108 um past the 800 MHz grade's; they were built in
 one folder in turn, so only run 34's flow report was kept, and the others'
-figures are in the record. The picture
-``floorplan_porrima_900.png`` is drawn from run 28's final DEF by
+figures are in the record. Runs 35 and 36 are ``make signoff`` of the
+release 1.1 commit ``5983cfe``: run 35 gives release 1.0's final DEF again,
+and run 36 gives run 34's. The picture ``floorplan_porrima_900.png`` is now
+drawn from run 34's final DEF. The picture
+``floorplan_porrima_900.png`` was first drawn from run 28's final DEF by
 ``floorplan_picture.tcl`` (``make LEVEL=porrima_900 floorplan-picture``),
 with the macros, the placed cells and the clock nets, and with signal wires,
 supply grid and fill left out.

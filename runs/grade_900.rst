@@ -300,35 +300,65 @@ nominal arrival, than the tree stage's estimate in each of runs 31, 33 and
 34, while the data macros' buffers without delay cells come out 2 to 6 ps
 later.
 
+Release run (runs 35 and 36)
+----------------------------
+
+``make signoff`` of commit ``5983cfe`` from a clean checkout beside the
+locked limits, with six threads for each sign-off run, is the release run.
+Layout run 35, the 800 MHz grade, gave release 1.0's final DEF again, and
+its hand-off files have release 1.0's checksums. Layout run 36, the 900 MHz
+grade, gave run 34's final DEF (SHA-256 ``c66f5cfa...``). A CI run of the
+same commit (``.ci/run`` with an empty HOME) passed in 14 minutes beside the
+release run's layout builds.
+
+Sign-off run 13 judged run 36 and ended in SIGNOFF PASS porrima_900 (29
+passed; not applicable: antenna, rebuilt, levels, faults, record). Setup was
++35.4 ps in functional mode at SS and +3,817 ps in shift, hold +4.5 ps
+(shift mode at FF; +5.8 ps in functional mode), the IR drop 1.77% on VDD and
+1.47% on VSS with the scaled SRAM power, and the workload drew 61.9 mW
+(estimate). The frozen pins and outline check passed against the 800 MHz
+final DEF. The DRC deck ran on 69 of the die's 345 windows and found no
+violation; 71,923 markers lie in the rules that stock blocks break too.
+Sign-off run 12 judged run 35 and ended in SIGNOFF PASS porrima (28 passed),
+with release 1.0's figures. The project checks, the hand-off view check and
+the read-back passed on both levels, ``make handoff-compare`` passed (the
+900 MHz abstract is byte for byte the 800 MHz grade's), the four-state reset
+check passed, and ``make signoff`` ended with exit status 0 after 2 hours
+43 minutes. Hold is thinner than in the first release attempt (+4.5 ps
+against +8.2 ps at FF in sign-off, +1.9 ps on the memory inputs in the path
+groups), because the new grid moved the placement and the tree.
+
 Before and after
 ----------------
 
-Run 30 is ``make signoff`` of the release commit, ``e8784cc``, and its final
-DEF equals run 28's, so run 28's project figures hold for it.
+Run 36 is the 900 MHz grade of ``make signoff`` of the release commit,
+``5983cfe``, and its final DEF equals run 34's, so run 34's project figures
+hold for it. Runs 28 and 30 were the first release attempt's layout.
 
-=============================================  ===================  ===================
-Figure                                         Run 22 (first)       Runs 28 and 30
-=============================================  ===================  ===================
-Setup, func, SS, flow report                   +30.3 ps             +37.1 ps
-Hold, FF, flow report                          +7.8 ps              +8.8 ps
-Setup, func, SS, sign-off                      +38.7 ps             +50.0 ps
-Hold, FF, sign-off                             +7.0 ps              +8.2 ps
-cfg to core crossing, setup SS and hold FF     +31.8, +29.8 ps      +65.0, +49.7 ps
-core to cfg crossing, setup SS and hold FF     +265.6, +18.4 ps     +137.7, +46.5 ps
-Least SRAM group in the what-if                +10.7 ps             +21.6 ps
-core_clk nominal arrival, SS                   290.9 ps             298.6 ps
-core_clk insertion, SS                         317.3 ps             332.2 ps
-Skew outside the schedule                      38.2 ps              48.0 ps
-Scheduled offsets                              none                 6 rows, within 7.2 ps
-Hold buffers, share of cell area               4.00%                4.57%
-SLVT share of cells                            8.30%                10.79%
-Starting utilization, reported                 56.53%               56.42%
-IR drop, VDD and VSS                           2.97%, 3.12%         1.76%, 1.50%
-Power, workload run at TT                      not read             61.9 mW
-Router violations                              0                    0
-=============================================  ===================  ===================
+=============================================  ===================  ===================  ===================
+Figure                                         Run 22 (first)       Runs 28 and 30       Runs 34 and 36
+=============================================  ===================  ===================  ===================
+Setup, func, SS, flow report                   +30.3 ps             +37.1 ps             +30.6 ps
+Hold, FF, flow report                          +7.8 ps              +8.8 ps              +5.8 ps
+Setup, func, SS, sign-off                      +38.7 ps             +50.0 ps             +35.4 ps
+Hold, FF, sign-off                             +7.0 ps              +8.2 ps              +4.5 ps
+cfg to core crossing, setup SS and hold FF     +31.8, +29.8 ps      +65.0, +49.7 ps      +57.8, +50.7 ps
+core to cfg crossing, setup SS and hold FF     +265.6, +18.4 ps     +137.7, +46.5 ps     +177.8, +41.8 ps
+Least SRAM group in the what-if                +10.7 ps             +21.6 ps             +21.4 ps
+core_clk nominal arrival, SS                   290.9 ps             298.6 ps             296.4 ps
+core_clk insertion, SS                         317.3 ps             332.2 ps             333.7 ps
+Skew outside the schedule                      38.2 ps              48.0 ps              43.4 ps
+Scheduled offsets                              none                 6 rows, within 7.2   6 rows, within 7.8
+Hold buffers, share of cell area               4.00%                4.57%                4.40%
+SLVT share of cells                            8.30%                10.79%               10.78%
+Starting utilization, reported                 56.53%               56.42%               56.42%
+IR drop, VDD and VSS                           2.97%, 3.12%         1.76%, 1.50%         1.77%, 1.47%
+Power, workload run at TT                      not read             61.9 mW              61.9 mW
+M7 VSS straps end at                           221.409 um           221.517 um           221.409 um
+Router violations                              0                    0                    0
+=============================================  ===================  ===================  ===================
 
-Not checked on runs 22 to 28: the whole sign-off's timing audit
+Not checked on runs 22 to 28 and 31 to 34: the whole sign-off's timing audit
 (``sdc``, ``constrained``, ``exceptions``, ``clocks``), DRC and the
 gate-level benches ran only in the release's sign-off runs. The what-if and
 every SRAM figure are estimates on typical-only macro views.

@@ -311,7 +311,7 @@ chains. The four-state reset check passed, ``make handoff-check`` passed with
 of the sign-off (``runs/handoff_views.rst``). ``runs/signoff.csv`` is this
 run's record.
 
-Sign-off runs 6 to 11, release 1.1
+Sign-off runs 6 to 13, release 1.1
 ----------------------------------
 
 Release 1.1 signs off two levels, ``porrima`` (800 MHz) and ``porrima_900``
@@ -323,7 +323,11 @@ the machine ran out of memory and ended it (``runs/grade_900.rst``). Runs 8
 and 9 belong to the first ``make signoff`` of the release commit
 ``e8784cc``, which shared the machine with run 7 and a CI run; run 9 was
 ended by the lack of memory at its structure check, and run 8 was stopped.
-Runs 10 and 11 belong to the release run, ``make signoff`` of ``e8784cc``
-started again on its own.
+Runs 10 and 11 belong to ``make signoff`` of ``e8784cc`` started again on
+its own. That commit's 900 MHz abstract then failed ``make
+handoff-compare`` on its VSS straps, so it is not the release. Runs 12 and
+13 belong to the release run, ``make signoff`` of ``5983cfe``.
 
 Run 11 judged the 900 MHz grade on layout run 30 and ended in SIGNOFF PASS porrima_900 (29 passed). Setup +50.0 ps (func SS), +3,810 ps (shift); hold +8.2 ps; IR 1.76% on VDD and 1.50% on VSS; coverage 100% of 483 lines and 261 branches; mutants 29 of 30 and 20 of 20; power 61.9 mW; DRC and LVS pass. Run 10 judged the 800 MHz grade on layout run 29, whose final DEF, netlist and parasitics are release 1.0's. It passed lock, placement, size, grid, structure, design, lvs, equiv, crossings, parasitics, electrical, slack, corners, bench, coverage, rtl, routing, power, ir, gatesim, drc, mutants and the timing audit, and ended in SIGNOFF PASS porrima (28 passed), with setup +52.7 ps, hold +7.6 ps and IR 2.64% and 2.78%, as in release 1.0. The mutant survivor is the one of runs 2 to 5.
+
+Run 13 judged the 900 MHz grade on layout run 36, whose final DEF is layout run 34's, and ended in SIGNOFF PASS porrima_900 (29 passed). Setup +35.4 ps (func SS), +3,817 ps (shift); hold +4.5 ps (shift, FF; +5.8 ps in func); IR 1.77% on VDD and 1.47% on VSS; coverage 100% of 483 lines and 261 branches; mutants 29 of 30 and 20 of 20; power 61.9 mW; DRC (69 of 345 windows, 0 violations, 71,923 markers in stock rules) and LVS pass; frozen pins and outline pass against the 800 MHz final DEF. Run 12 judged the 800 MHz grade on layout run 35, whose final DEF, netlist and parasitics are release 1.0's, and ended in SIGNOFF PASS porrima (28 passed), with setup +52.7 ps, hold +7.6 ps, IR 2.64% and 2.78% and 54.9 mW, as in release 1.0. ``make signoff`` ended with exit status 0; ``runs/signoff.csv`` holds both runs' figures.

@@ -26,61 +26,68 @@ Make targets take `LEVEL=porrima` (the default) or `LEVEL=porrima_900`.
 The 900 MHz grade's settings are in `flow/porrima_900.mk`, and
 `flow/levels.mk` holds what differs between the levels.
 
-![Floorplan of the 900 MHz grade with its placed cells and clock tree, routing left out (layout run 28, which run 30 repeats)](runs/floorplan_porrima_900.png)
+![Floorplan of the 900 MHz grade with its placed cells and clock tree, routing left out (layout run 34, which run 36 repeats)](runs/floorplan_porrima_900.png)
 
 ## Status
 
-This is **release 1.1**, commit `e8784cc`. The 900 MHz grade is **not signed off**, and the release run did not finish. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 29 (800 MHz) and 30 (900 MHz), wrote both hand-offs and ran sign-off runs 10 (`porrima`) and 11 (`porrima_900`) side by side. Run 11 ended in SIGNOFF PASS. Run 10 ended in SIGNOFF PASS too, on a layout whose final DEF, netlist and parasitics are release 1.0's. The make target was still in its own project checks when the session ended and was stopped with it, so its exit status is not recorded. The same project checks, run beside it on the same build, passed on both levels (outline, clock tree, offsets, hold share, Vt share and the scan shift through all 16 chains), and so did the hand-off view check, but `make handoff-compare` failed: the 900 MHz abstract's VSS straps end 0.108 um north of the 800 MHz grade's, so the two grades' supply pins are not the same shapes. `signoff/pending` lists that miss and the nominal clock arrival of the 900 MHz grade. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit change no input of the layout build: they add this README, the run records, the documents that report the run and the `signoff/pending` row of the abstract comparison.
+This is **release 1.1**, commit `5983cfe`. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 35 (800 MHz) and 36 (900 MHz), wrote both hand-offs, ran sign-off runs 12 (`porrima`) and 13 (`porrima_900`) side by side, then the project's own checks, the hand-off view check and the read-back of each level, the comparison of the two abstracts and the four-state reset check, and ended with exit status 0 after 2 hours 43 minutes, beside a CI run of the same commit during its layout builds. Run 12 ended in SIGNOFF PASS, on a layout whose final DEF, netlist and parasitics are release 1.0's; run 13 ended in SIGNOFF PASS. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit change no input of the layout build: they add this README, the run records and the documents that report the run.
+
+The first release attempt, commit `e8784cc`, signed off both levels too (sign-off runs 10 and 11), but `make handoff-compare` found the 900 MHz abstract's M7 VSS straps 0.108 um longer than the 800 MHz grade's. The 900 MHz grade's M6 straps now start three tracks lower, so that its straps stay inside the core, and its offset table was rebuilt for the new layout (`runs/grade_900.rst`, runs 31 to 34).
 
 The 800 MHz grade closes with the clock schedule of release 1.0 and its
-layout is unchanged: layout run 29 gave release 1.0's final DEF, netlist
+layout is unchanged: layout run 35 gave release 1.0's final DEF, netlist
 and parasitics bit for bit. The 900 MHz grade closed by synthesis against
-the 1,111 ps period, a clock schedule of its own (the data tag macro 20 ps
-late, the data macros 15 to 30 ps late, the index tag macro 60 ps early),
+the 1,111 ps period, a clock schedule of its own (the data tag macro 19 ps
+late, the data macros 20 to 35 ps late, the index tag macro 60 ps early),
 crossings repaired for the tolerated cfg_clk skew, and M5 and M6 straps at
 half the pitch for its scaled SRAM power. Its nominal clock arrival stays
-near 298 ps against the plan's aim of about 250 ps, which
+near 296 ps against the plan's aim of about 250 ps, which
 `signoff/pending` lists; the insertion limit of 350 ps holds
-(`runs/grade_900.rst`).
+(`runs/grade_900.rst`). Its hold margin at FF is small, +4.5 ps in sign-off
+(+8.2 ps in the first release attempt), and its data tag offset is 7.8 ps
+from its row, within the offset check's 10 ps.
 
 The RTL and the testbench are those of release 1.0. Figures on the SRAM
 paths, power and IR drop rest on the kit's typical-only fakeram timing
 views and on the specification's power figure for each macro (scaled by
-900/800 on the 900 MHz grade), so they are estimates. `make ci` passed on a clean checkout of the release commit with an empty HOME, in 26 minutes while other runs shared the machine.
+900/800 on the 900 MHz grade), so they are estimates. `make ci` (`.ci/run`) passed on a clean checkout of the release commit with an empty HOME, in 14 minutes while the release run built its layouts beside it.
 
 ## Targets and measured results
 
-Figures of the 800 MHz grade come from sign-off run 10 and layout run 29, and
-those of the 900 MHz grade from sign-off run 11 and layout run 30, both of
-one `make signoff` of commit `e8784cc`, unless the row says otherwise.
+Figures of the 800 MHz grade come from sign-off run 12 and layout run 35, and
+those of the 900 MHz grade from sign-off run 13 and layout run 36, both of
+one `make signoff` of commit `5983cfe`, unless the row says otherwise.
+The project's checks in that run measured runs 35 and 36. Run 35's final
+DEF is release 1.0's (run 19's) and run 36's is run 34's, on which the path
+groups and the SRAM what-if were read.
 
 | target | limit | 800 MHz, `porrima` | 900 MHz, `porrima_900` | run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off runs 10 and 11 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off runs 12 and 13 |
 | All-hit latency, two lines a dense line | at most 16 cycles | 9 cycles | 9 cycles | bench `+test=workload`, goals |
 | All-hit rate, two lines a dense line | at most 2.0 cycles a line | 2.000 (sliding pattern 2.000) | 2.000 (sliding pattern 2.000) | bench `+test=workload`, `+test=repeat`, goals |
-| Testbench runs on the RTL | all pass | 11 of 11 | 11 of 11, at the 1.111 ns period | sign-off runs 10 and 11 |
-| Coverage, lines and branches | at least 90% | 100% of 483 lines, 100% of 261 branches | 100% of 483 lines, 100% of 261 branches | sign-off runs 10 and 11 |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off runs 10 and 11 |
-| Setup, func, SS with 5% OCV | at least 0 | +52.7 ps (func SS); shift +3,821 ps | +50.0 ps (func SS); shift +3,810 ps | sign-off runs 10 and 11 |
-| Hold, every mode, SS and FF | at least 0 | +7.6 ps (FF) | +8.2 ps (FF) | sign-off runs 10 and 11 |
-| cfg_clk against core_clk at the pins | +-25 ps tolerated: 25 ps of setup at SS and hold at FF on the crossings | +48.6 ps setup (layout run 19) | +65.0 / +137.7 ps setup, +49.7 / +46.5 ps hold | layout run 28 (= 30), `make path-groups` |
-| Die area | at most 33,319.4 um2 | 33,319.4 um2 | 33,319.4 um2, outline and pins held to the 800 MHz layout | goals, frozen check of run 11 |
-| Starting utilization | 56% (800 MHz); reported (900 MHz) | 56.45% | 56.42% | layout runs 29 and 30, `make project-checks` |
-| Outline, height over width | 1.5 | 1.5000 | 1.5000 | layout runs 29 and 30 |
-| core_clk insertion delay at SS | at most 350 ps | 344.3 ps | 332.2 ps | layout runs 29 and 30 |
-| core_clk nominal arrival at SS | about 250 ps (900 MHz aim) | 315.7 ps | 298.6 ps, listed in `signoff/pending` | layout runs 29 and 30 |
-| Skew among flip-flops outside the schedule | at most 80 ps | 56.7 ps | 48.0 ps | layout runs 29 and 30 |
-| Scheduled offsets, SRAM clocks and merge loop | within 120 ps, table matches the layout | 3 rows, largest 60.1 ps, every pin within 3.2 ps | 6 rows, largest 59.1 ps, every pin within 7.2 ps | layout runs 29 and 30, `doc/offsets.rst`, `doc/offsets_900.rst` |
-| SRAM paths with the macros slowed by the kit's SS/TT ratio | non-negative (aim) | +52.0 ps or more (estimate) | +21.6 ps or more (estimate) | layout runs 19 and 28, `make sram-whatif` |
-| Hold buffers, share of cell area | under 10% | 4.20% | 4.57% | layout runs 29 and 30 |
-| SLVT share of cells | at most 32% | 8.70% | 10.79% | layout runs 29 and 30 |
-| Scan chains | 16, near-equal | 16 chains of 543 to 696, all shifted | 16 chains of 543 to 696, all shifted | layout runs 29 and 30, scan shift simulation |
-| Routing layers | M1 to M7 | M1 to M7, 0 router violations | M1 to M7, 0 router violations | layout runs 29 and 30 |
-| Static IR drop per rail | at most 3% | 2.64% on VDD, 2.78% on VSS (estimate) | 1.76% on VDD, 1.50% on VSS (estimate) | sign-off runs 10 and 11 |
-| Power in the workload run, TT | (recorded) | 54.9 mW, 46.6 mW of it in the SRAMs (estimate) | 61.9 mW, 52.3 mW of it in the SRAMs (estimate) | sign-off runs 10 and 11 |
-| DRC, LVS | kit deck, no new class | DRC pass (0 violations, 47,600 markers in stock rules), LVS pass | DRC pass (0 violations, 70,442 markers in stock rules), LVS pass | sign-off runs 10 and 11 |
-| Cell count | about 50,000 placed instances (estimate) | 46,141 synthesized cells at first synthesis, 59,804 placed | 46,559 synthesized cells, 62,137 placed instances | first synthesis, layout runs 29 and 30 |
+| Testbench runs on the RTL | all pass | 11 of 11 | 11 of 11, at the 1.111 ns period | sign-off runs 12 and 13 |
+| Coverage, lines and branches | at least 90% | 100% of 483 lines, 100% of 261 branches | 100% of 483 lines, 100% of 261 branches | sign-off runs 12 and 13 |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off runs 12 and 13 |
+| Setup, func, SS with 5% OCV | at least 0 | +52.7 ps (func SS); shift +3,821 ps | +35.4 ps (func SS); shift +3,817 ps | sign-off runs 12 and 13 |
+| Hold, every mode, SS and FF | at least 0 | +7.6 ps (FF) | +4.5 ps (FF, shift; func +5.8 ps) | sign-off runs 12 and 13 |
+| cfg_clk against core_clk at the pins | +-25 ps tolerated: 25 ps of setup at SS and hold at FF on the crossings | +48.6 ps setup (layout run 19) | +57.8 / +177.8 ps setup, +50.7 / +41.8 ps hold | layout run 34 (= 36), `make path-groups` |
+| Die area | at most 33,319.4 um2 | 33,319.4 um2 | 33,319.4 um2, outline and pins held to the 800 MHz layout | goals, frozen check of run 13 |
+| Starting utilization | 56% (800 MHz); reported (900 MHz) | 56.45% | 56.42% | layout runs 35 and 36, `make project-checks` |
+| Outline, height over width | 1.5 | 1.5000 | 1.5000 | layout runs 35 and 36 |
+| core_clk insertion delay at SS | at most 350 ps | 344.3 ps | 333.7 ps | layout runs 35 and 36 |
+| core_clk nominal arrival at SS | about 250 ps (900 MHz aim) | 315.7 ps | 296.4 ps, listed in `signoff/pending` | layout runs 35 and 36 |
+| Skew among flip-flops outside the schedule | at most 80 ps | 56.7 ps | 43.4 ps | layout runs 35 and 36 |
+| Scheduled offsets, SRAM clocks and merge loop | within 120 ps, table matches the layout | 3 rows, largest 60.1 ps, every pin within 3.2 ps | 6 rows, largest 55.4 ps, every pin within 7.8 ps | layout runs 35 and 36, `doc/offsets.rst`, `doc/offsets_900.rst` |
+| SRAM paths with the macros slowed by the kit's SS/TT ratio | non-negative (aim) | +52.0 ps or more (estimate) | +21.4 ps or more (estimate) | layout runs 19 and 34, `make sram-whatif` |
+| Hold buffers, share of cell area | under 10% | 4.20% | 4.40% | layout runs 35 and 36 |
+| SLVT share of cells | at most 32% | 8.70% | 10.78% | layout runs 35 and 36 |
+| Scan chains | 16, near-equal | 16 chains of 543 to 696, all shifted | 16 chains of 543 to 696, all shifted | layout runs 35 and 36, scan shift simulation |
+| Routing layers | M1 to M7 | M1 to M7, 0 router violations | M1 to M7, 0 router violations | layout runs 35 and 36 |
+| Static IR drop per rail | at most 3% | 2.64% on VDD, 2.78% on VSS (estimate) | 1.77% on VDD, 1.47% on VSS (estimate) | sign-off runs 12 and 13 |
+| Power in the workload run, TT | (recorded) | 54.9 mW, 46.6 mW of it in the SRAMs (estimate) | 61.9 mW, 52.3 mW of it in the SRAMs (estimate) | sign-off runs 12 and 13 |
+| DRC, LVS | kit deck, no new class | DRC pass (0 violations, 47,600 markers in stock rules), LVS pass | DRC pass (0 violations, 71,923 markers in stock rules), LVS pass | sign-off runs 12 and 13 |
+| Cell count | about 50,000 placed instances (estimate) | 46,141 synthesized cells at first synthesis, 59,804 placed | 46,559 synthesized cells, 62,207 logic cells after routing | first synthesis, layout runs 35 and 36 |
 
 The cell count is close to the estimate at `LANES` = 8, so the lane count
 stays at 8. The merge table is 16% over its planned cells and the line
@@ -90,10 +97,10 @@ assembly 21% under (`runs/synthesis.rst`).
 
 | criterion | result | run |
 |---|---|---|
-| A table of every intentional clock offset, with its path and reason, that matches the routed database, every offset within limit | 800 MHz: `doc/offsets.rst` and `signoff/offsets.csv`, 3 rows, every pin within 3.2 ps, largest 60.1 ps. 900 MHz: `doc/offsets_900.rst` and `signoff/offsets_900.csv`, 6 rows, every pin within 7.2 ps, largest 59.1 ps. All under 120 ps | layout runs 29 and 30, `make project-checks` in `make signoff` |
-| Hold-buffer share from the final routed database | 4.20% (800 MHz) and 4.57% (900 MHz) of standard-cell area, under 10% | layout runs 29 and 30, `make check-hold-share` |
-| The all-hit run, each dense line's elements in two lines: at most 16 cycles of latency and one line every two cycles | 9 (release 1.0) and 9 cycles, 2.000 (sliding pattern 2.000) and 2.000 (sliding pattern 2.000) cycles a line | `+test=workload`, goals of sign-off runs 10 and 11 |
-| Hand-over views | GDS, abstract LEF, Liberty of both modes at SS and FF, SDC by mode and corner, netlist, SPEF and the offset table of each grade, written by `make handoff`; `make handoff-check` passes on both; `make handoff-compare` fails, because the 900 MHz VSS straps end 0.108 um further north (listed); the SDC read back at each corner on the release build gives func setup +49.0 / +37.9 ps and hold +29.4 / +29.3 ps at SS and hold +9.4 / +8.8 ps at FF (800 / 900 MHz; sign-off +52.7 / +50.0 and +7.6 / +8.2 ps) | layout runs 29 and 30, `make signoff` |
+| A table of every intentional clock offset, with its path and reason, that matches the routed database, every offset within limit | 800 MHz: `doc/offsets.rst` and `signoff/offsets.csv`, 3 rows, every pin within 3.2 ps, largest 60.1 ps. 900 MHz: `doc/offsets_900.rst` and `signoff/offsets_900.csv`, 6 rows, every pin within 7.8 ps, largest 55.4 ps. All under 120 ps | layout runs 35 and 36, `make project-checks` in `make signoff` |
+| Hold-buffer share from the final routed database | 4.20% (800 MHz) and 4.40% (900 MHz) of standard-cell area, under 10% | layout runs 35 and 36, `make check-hold-share` |
+| The all-hit run, each dense line's elements in two lines: at most 16 cycles of latency and one line every two cycles | 9 (release 1.0) and 9 cycles, 2.000 (sliding pattern 2.000) and 2.000 (sliding pattern 2.000) cycles a line | `+test=workload`, goals of sign-off runs 12 and 13 |
+| Hand-over views | GDS, abstract LEF, Liberty of both modes at SS and FF, SDC by mode and corner, netlist, SPEF and the offset table of each grade, written by `make handoff`; `make handoff-check` passes on both; `make handoff-compare` passes (the 900 MHz abstract is byte for byte the 800 MHz grade's); the SDC read back at each corner gives func setup +49.0 / +30.6 ps at SS, hold +29.4 / +26.0 ps at SS and hold +9.4 / +6.6 ps (sign-off: setup +52.7 / +35.4 ps, hold +7.6 / +4.5 ps) at FF (800 / 900 MHz) | layout runs 35 and 36, `make signoff` |
 
 ## Building
 
@@ -116,7 +123,7 @@ lists with the step that each one runs.
 | `make path-groups`, `make sram-whatif` | setup and hold by path group, and the SRAM what-if, on the routed database | about 2 minutes |
 | `make path-groups-placed` | the same groups on the placed design, with ideal clocks | about 1 minute |
 | `make floorplan-picture` | the picture of a level's macros, placed cells and clock tree, from its final DEF | about 1 minute |
-| `make signoff` | both levels from a clean checkout to GDS and the hand-off, their sign-off side by side, the project's own checks and the hand-off checks | over 2 hours 45 minutes for both levels |
+| `make signoff` | both levels from a clean checkout to GDS and the hand-off, their sign-off side by side, the project's own checks and the hand-off checks | about 2 hours 45 minutes for both levels |
 
 `make ci` runs the sign-off's lock, design, bench, coverage and mutant checks,
 then, for each level, the flow through global placement (which fails on an unconstrained endpoint, a
