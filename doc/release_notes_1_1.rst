@@ -169,7 +169,7 @@ Open and listed
   that it adds lands 6 to 16 ps later once routed; the data tag lands about
   10 ps earlier than estimated. The data macros of the 900 MHz grade are
   therefore scheduled at what their own buffers reach without a delay cell
-  (+20 to +35 ps), and the data tag row (+19 ps) is 7.8 ps from its pin,
+  (+20 to +35 ps). The data tag's pin lands 7.8 ps before its row (+19 ps),
   within the offset check's 10 ps but with the least margin of the six.
 * Each change to the 900 MHz grade's grid moved its placement and clock
   tree, so its offset table fits this layout and must be set again if the
@@ -186,7 +186,7 @@ Open and listed
 * The kit's sequential Liberty stops ``scan_clk`` at every clock gate in
   OpenSTA once ``scan_en`` is held at 1. The read-back uses copies without
   that condition, as the sign-off does.
-* Hold at FF on the 900 MHz grade is thin: sign-off run 13 gives +4.5 ps (shift) and +5.8 ps (func) at FF, against +8.2 ps in sign-off run 11, and the memory inputs have +1.9 ps in the project's path groups, and the SDC read back gives +6.6 ps at FF and +26.0 ps at SS on the inputs, against +44.9 ps at SS in the first release attempt.
+* Hold at FF on the 900 MHz grade is thin. Sign-off run 13 gives +4.5 ps (shift) and +5.8 ps (func) at FF, against +8.2 ps in sign-off run 11; the memory inputs have +1.9 ps in the project's path groups; and the SDC read back gives +6.6 ps at FF and +26.0 ps at SS on the inputs, against +44.9 ps at SS in the first release attempt. A chip top that times the block flat may read hold inside it a few picoseconds worse.
 * The DRC deck runs on 69 of the die's 345 windows in each sign-off run, so most of either layout is not checked by it.
 
 Estimates
