@@ -1,11 +1,13 @@
 900 MHz grade
 =============
 
-Layout runs 22 to 25 built the 900 MHz grade, ``porrima_900``, from the
+Layout runs 22 to 36 built the 900 MHz grade, ``porrima_900``, from the
 release 1.0 RTL into the 800 MHz outline, with every pin placed where the
-800 MHz placement has it. Run 22 is the first placement and route with the
-release's layout scripts. Runs 23 and 24 each added what the run before it
-showed was missing, and run 25 is the commit that ``make signoff`` built.
+800 MHz placement has it (runs 26, 29 and 35 are the 800 MHz grade rebuilt).
+Run 22 is the first placement and route with the release's layout scripts.
+Each later run added what the run before it showed was missing; runs 29
+and 30 are the first release attempt, runs 31 to 34 fix its supply pins,
+and runs 35 and 36 are the release run.
 Figures are at SS for setup and at FF for hold, with the grade's own
 constraints (``CORE_PERIOD`` = 1111).
 
@@ -227,8 +229,8 @@ layouts.
      - 54.9 mW
      - 61.9 mW
 
-Release run (runs 29 and 30)
-----------------------------
+First release attempt (runs 29 and 30)
+--------------------------------------
 
 The first ``make signoff`` of commit ``e8784cc`` built the same layouts as
 runs 29 and 30, but the machine ran out of memory while its two sign-off
@@ -236,10 +238,10 @@ runs (8 and 9), the stopped run 7 and a CI run of the same commit shared it,
 and sign-off run 9 was ended at its structure check. Sign-off run 8 was then
 stopped too. The CI run passed (``.ci/run`` with an empty HOME, 26 minutes
 with the other runs beside it). ``make signoff`` was started again on its
-own, with six threads for each sign-off run, and that run is the release
-run: layout runs 29 and 30 and sign-off runs 10 and 11.
+own, with six threads for each sign-off run, and that run was the first
+release attempt: layout runs 29 and 30 and sign-off runs 10 and 11.
 
-Sign-off run 11 on run 30 ended in SIGNOFF PASS porrima_900 (29 passed; not applicable: antenna, rebuilt, levels, faults, record). Setup was +50.0 ps in functional mode at SS and +3,810 ps in shift, hold +8.2 ps, the IR drop 1.76% on VDD and 1.50% on VSS with the scaled SRAM power, and the workload drew 61.9 mW (estimate). The DRC deck ran on 69 of the die's 345 windows and found no marker outside the rules that stock blocks break too. Sign-off run 10 ended in SIGNOFF PASS on run 29. ``make signoff`` was still in its project checks when the session ended and was stopped with it. The same project checks, run beside it on the release build, passed on both levels, the hand-off view check passed on both, and ``make handoff-compare`` failed:
+Sign-off run 11 on run 30 ended in SIGNOFF PASS porrima_900 (29 passed; not applicable: antenna, rebuilt, levels, faults, record). Setup was +50.0 ps in functional mode at SS and +3,810 ps in shift, hold +8.2 ps, the IR drop 1.76% on VDD and 1.50% on VSS with the scaled SRAM power, and the workload drew 61.9 mW (estimate). The DRC deck ran on 69 of the die's 345 windows and found no marker outside the rules that stock blocks break too. Sign-off run 10 ended in SIGNOFF PASS on run 29. That ``make signoff`` was stopped in its project checks, unfinished. The same project checks, run beside it on the release build, passed on both levels, the hand-off view check passed on both, and ``make handoff-compare`` failed:
 
 ::
 
