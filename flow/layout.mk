@@ -20,7 +20,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_LEAF_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -root_buf $(CTS_ROOT_BUFFER) -tree_buf $(CTS_ROOT_BUFFER) -buf_list "$(CTS_LEAF_BUFFERS)" \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -max_slew 60 -apply_ndr none
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 $(CTS_TOOL_ARGS) -apply_ndr none
+# the tool's own tree options come from the tool settings, and the tree is never built without them
+ifeq ($(origin CTS_TOOL_ARGS),undefined)
+$(error CTS_TOOL_ARGS is not set: the tool settings give the tree builder's own options)
+endif
 
 # routing: trunks on M5 to M7, leaves with the signals
 export MIN_CLK_ROUTING_LAYER = M5

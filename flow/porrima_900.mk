@@ -9,7 +9,8 @@ export PDN_STRAP_PITCH = 2.7
 # the 800 MHz offset) stays inside the core and the M7 VSS straps end at the core edge as in the 800 MHz grade
 export PDN_M6_OFFSET = 0.321
 
-# clock tree: a non-default rule on the upper half of the tree's levels, whose wider wires took about 12 ps
-# off the nominal arrival in a trial route
+# clock tree: a non-default rule on the upper half of the tree's levels. A trial route took it for 12 ps off the
+# nominal arrival, but that trial had placed the 800 MHz netlist; on this grade's own netlist it gains nothing, and
+# it stays as released (Porrima-SGE runs, Clock tree of the 900 MHz grade on its own netlist)
 export CTS_ARGS = -root_buf $(CTS_ROOT_BUFFER) -tree_buf $(CTS_ROOT_BUFFER) -buf_list "$(CTS_LEAF_BUFFERS)" \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -max_slew 60 -apply_ndr half
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 $(CTS_TOOL_ARGS) -apply_ndr half
