@@ -53,6 +53,20 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 34     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 35     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 36     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
+37     clock tree        not read  not read  not read  not read  -      not read, see the record
+38     clock tree        not read  not read  not read  not read  -      not read, see the record
+39     clock tree        not read  not read  not read  not read  -      not read, see the record
+40     clock tree        not read  not read  not read  not read  -      not read, see the record
+41     clock tree        not read  not read  not read  not read  -      not read, see the record
+42     clock tree        not read  not read  not read  not read  -      not read, see the record
+43     clock tree        not read  not read  not read  not read  -      not read, see the record
+44     clock tree        not read  not read  not read  not read  -      not read, see the record
+45     clock tree        not read  not read  not read  not read  -      not read, see the record
+46     clock tree        not read  not read  not read  not read  -      not read, see the record
+47     clock tree        not read  not read  not read  not read  -      not read, see the record
+48     GDS               -45.1     -3,392    +6.5 ps   not read  -      not read, see the record
+49     clock tree        not read  not read  not read  not read  -      not read, see the record
+50     GDS               +31.1     0         +6.2 ps   not read  -      not read, see the record
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -90,6 +104,13 @@ drawn from run 34's final DEF. The picture
 with the macros, the placed cells and the clock nets, and with signal wires,
 supply grid and fill left out.
 
+Runs 37 to 50 are clock tree trials of the 900 MHz grade on its own
+netlist, after the release run, each in a folder of its own with one change
+to the tree (``runs/clock_tree_900.rst``). Runs 37 to 47 and 49 stopped
+after the clock tree and are judged by the mean clock arrival there; runs
+48 and 50 were routed to the end, and their rows give the flow's routed
+report (setup at SS, hold at FF). None of them is in a release.
+
 Records
 -------
 
@@ -114,6 +135,10 @@ Records
 - ``grade_900.rst``: the 900 MHz grade from its first placement and route
   (run 22) to runs 30 and 34: crossings, clock schedule, grid, the clock
   tree attempts, the offsets that routing moved and the supply pins.
+- ``clock_tree_900.rst``: fourteen clock tree trials of the 900 MHz grade
+  on its own netlist (runs 37 to 50), where its clock time goes and why the
+  nominal arrival stays near 291 to 296 ps. ``clock_gate_copies.tcl`` is
+  the script of runs 39 and 40.
 - ``sram_sensitivity.rst``: the SS-to-TT ratio of the kit's cells and run
   9 timed with every SRAM arc scaled by it, an estimate outside sign-off.
 - ``clock_schedule.rst``: the clock offset table, tried on run 9's netlist

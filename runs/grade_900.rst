@@ -122,6 +122,12 @@ release, at 53.3 ps of skew against 44.3 ps without it, both under the
 plan's aim, and stands in ``signoff/pending``. The late offsets are sized to
 fit under 350 ps from there, so the insertion limit itself holds.
 
+Since these attempts decided nothing for this grade, the tree was tried
+again on the grade's own netlist after the release run, in layout runs 37
+to 50 (``runs/clock_tree_900.rst``): gate copies, the tree builder's
+settings and the root buffer. The best, a BUFx16f root, routed to 291.3 ps
+against the release's 296.4 ps, and was not taken into the release.
+
 Grid (run 24)
 -------------
 
