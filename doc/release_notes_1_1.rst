@@ -161,10 +161,14 @@ Open and listed
 ---------------
 
 * The 900 MHz grade's nominal ``core_clk`` arrival is 296.4 ps at SS, about
-  46 ps over the plan's aim of 250 ps. Seven changes to the tree were tried
-  and none brought it down on the grade's own netlist
-  (``runs/grade_900.rst``). The insertion limit holds (333.7 ps), and
-  ``signoff/pending`` lists the aim with its figure.
+  46 ps over the plan's aim of 250 ps. The first notes said that seven
+  tree changes had been tried on the grade's own netlist; they had run on
+  the 800 MHz netlist, through a fault of the build folder variable
+  (``runs/grade_900.rst``). After the release run, fourteen tree runs on the
+  grade's own netlist (layout runs 37 to 50, ``runs/clock_tree_900.rst``)
+  reached 291.3 ps at best, with a stronger root buffer, which the release
+  does not take. The insertion limit holds (333.7 ps), and
+  ``signoff/pending`` lists the aim with its figures.
 * The offset step estimates the clock tree before routing, and a delay cell
   that it adds lands 6 to 16 ps later once routed; the data tag lands about
   10 ps earlier than estimated. The data macros of the 900 MHz grade are

@@ -1148,8 +1148,12 @@ levels, and no group missed setup after the first route (+31.8 ps at SS in
 layout run 22). The means that the grade needed were the hold of the core to
 cfg crossing, a small clock schedule and the grid.
 
-* The tree was not shortened. Seven changes were tried, and the nominal
-  arrival stays at 296.4 ps, about 46 ps over the aim. The late offsets are
+* The tree was not shortened. The nominal arrival is 296.4 ps, about 46 ps
+  over the aim. Fourteen tree runs on the grade's own netlist (gate copies,
+  the tree builder's settings, the root buffer) reached 291.3 ps at best;
+  the distance from the corner clock pin and the 10,672 flip-flops behind
+  211 clock gates hold it there (Porrima-SGE runs, Clock tree of the
+  900 MHz grade on its own netlist). The late offsets are
   therefore small (+19 ps on the data tag macro, +20 to +35 ps on the data
   macros), and the latest sink arrives at 333.7 ps, under the 350 ps limit.
 * The index tag macro is clocked 60 ps early, as in the 800 MHz grade. No

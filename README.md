@@ -30,7 +30,7 @@ The 900 MHz grade's settings are in `flow/porrima_900.mk`, and
 
 ## Status
 
-This is **release 1.1**, commit `5983cfe`. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 35 (800 MHz) and 36 (900 MHz), wrote both hand-offs, ran sign-off runs 12 (`porrima`) and 13 (`porrima_900`) side by side, then the project's own checks, the hand-off view check and the read-back of each level, the comparison of the two abstracts and the four-state reset check, and ended with exit status 0 after 2 hours 43 minutes, beside a CI run of the same commit during its layout builds. Run 12 ended in SIGNOFF PASS, on a layout whose final DEF, netlist and parasitics are release 1.0's; run 13 ended in SIGNOFF PASS. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit change no input of the layout build: they add this README, the run records and the documents that report the run.
+This is **release 1.1**, commit `5983cfe`. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 35 (800 MHz) and 36 (900 MHz), wrote both hand-offs, ran sign-off runs 12 (`porrima`) and 13 (`porrima_900`) side by side, then the project's own checks, the hand-off view check and the read-back of each level, the comparison of the two abstracts and the four-state reset check, and ended with exit status 0 after 2 hours 43 minutes, beside a CI run of the same commit during its layout builds. Run 12 ended in SIGNOFF PASS, on a layout whose final DEF, netlist and parasitics are release 1.0's; run 13 ended in SIGNOFF PASS. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit change no input of the layout build: they add this README, the run records and the documents that report the run, and the reason given in the pending row.
 
 The first release attempt, commit `e8784cc`, signed off both levels too (sign-off runs 10 and 11), but `make handoff-compare` found the 900 MHz abstract's M7 VSS straps 0.108 um longer than the 800 MHz grade's. The 900 MHz grade's M6 straps now start three tracks lower, so that its straps stay inside the core, and its offset table was rebuilt for the new layout (`runs/grade_900.rst`, runs 31 to 34).
 
@@ -43,7 +43,10 @@ crossings repaired for the tolerated cfg_clk skew, and M5 and M6 straps at
 half the pitch for its scaled SRAM power. Its nominal clock arrival stays
 near 296 ps against the plan's aim of about 250 ps, which
 `signoff/pending` lists; the insertion limit of 350 ps holds
-(`runs/grade_900.rst`). Its hold margin at FF is small, +4.5 ps in sign-off
+(`runs/grade_900.rst`). Fourteen clock tree trials on the grade's own
+netlist after the release run (layout runs 37 to 50, commit `1aeb505`,
+`runs/clock_tree_900.rst`) reached 291.3 ps at best, and none is in the
+release. Its hold margin at FF is small, +4.5 ps in sign-off
 (+8.2 ps in the first release attempt), and its data tag offset is 7.8 ps
 from its row, within the offset check's 10 ps.
 
@@ -76,7 +79,7 @@ groups and the SRAM what-if were read.
 | Starting utilization | 56% (800 MHz); reported (900 MHz) | 56.45% | 56.42% | layout runs 35 and 36, `make project-checks` |
 | Outline, height over width | 1.5 | 1.5000 | 1.5000 | layout runs 35 and 36 |
 | core_clk insertion delay at SS | at most 350 ps | 344.3 ps | 333.7 ps | layout runs 35 and 36 |
-| core_clk nominal arrival at SS | about 250 ps (900 MHz aim) | 315.7 ps | 296.4 ps, listed in `signoff/pending` | layout runs 35 and 36 |
+| core_clk nominal arrival at SS | about 250 ps (900 MHz aim) | 315.7 ps | 296.4 ps, listed in `signoff/pending`; 291.3 ps at best in the tree trials (layout run 50, not released) | layout runs 35 and 36; runs 37 to 50 |
 | Skew among flip-flops outside the schedule | at most 80 ps | 56.7 ps | 43.4 ps | layout runs 35 and 36 |
 | Scheduled offsets, SRAM clocks and merge loop | within 120 ps, table matches the layout | 3 rows, largest 60.1 ps, every pin within 3.2 ps | 6 rows, largest 55.4 ps, every pin within 7.8 ps | layout runs 35 and 36, `doc/offsets.rst`, `doc/offsets_900.rst` |
 | SRAM paths with the macros slowed by the kit's SS/TT ratio | non-negative (aim) | +52.0 ps or more (estimate) | +21.4 ps or more (estimate) | layout runs 19 and 34, `make sram-whatif` |
