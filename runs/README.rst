@@ -67,6 +67,8 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 48     GDS               -45.1     -3,392    +6.5 ps   not read  -      not read, see the record
 49     clock tree        not read  not read  not read  not read  -      not read, see the record
 50     GDS               +31.1     0         +6.2 ps   not read  -      not read, see the record
+51     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+52     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -109,7 +111,11 @@ netlist, after the release run, each in a folder of its own with one change
 to the tree (``runs/clock_tree_900.rst``). Runs 37 to 47 and 49 stopped
 after the clock tree and are judged by the mean clock arrival there; runs
 48 and 50 were routed to the end, and their rows give the flow's routed
-report (setup at SS, hold at FF). None of them is in a release.
+report (setup at SS, hold at FF). None of them is in a release. Runs 51 (800 MHz)
+and 52 (900 MHz) are ``make final`` of commit ``d13201c`` from a clean
+checkout, after the tree builder's own options moved into the tool
+settings: their final DEF, GDS, netlist and parasitics equal those of runs
+35 and 36 byte for byte, so their figures are those runs'.
 
 Records
 -------

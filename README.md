@@ -30,7 +30,7 @@ The 900 MHz grade's settings are in `flow/porrima_900.mk`, and
 
 ## Status
 
-This is **release 1.1**, commit `5983cfe`. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 35 (800 MHz) and 36 (900 MHz), wrote both hand-offs, ran sign-off runs 12 (`porrima`) and 13 (`porrima_900`) side by side, then the project's own checks, the hand-off view check and the read-back of each level, the comparison of the two abstracts and the four-state reset check, and ended with exit status 0 after 2 hours 43 minutes, beside a CI run of the same commit during its layout builds. Run 12 ended in SIGNOFF PASS, on a layout whose final DEF, netlist and parasitics are release 1.0's; run 13 ended in SIGNOFF PASS. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit change no input of the layout build: they add this README, the run records and the documents that report the run, and the reason given in the pending row.
+This is **release 1.1**, commit `5983cfe`. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 35 (800 MHz) and 36 (900 MHz), wrote both hand-offs, ran sign-off runs 12 (`porrima`) and 13 (`porrima_900`) side by side, then the project's own checks, the hand-off view check and the read-back of each level, the comparison of the two abstracts and the four-state reset check, and ended with exit status 0 after 2 hours 43 minutes, beside a CI run of the same commit during its layout builds. Run 12 ended in SIGNOFF PASS, on a layout whose final DEF, netlist and parasitics are release 1.0's; run 13 ended in SIGNOFF PASS. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit add this README, the run records and the documents that report the run, and the reason given in the pending row. One of them, `729e44f`, moves the clock tree builder's own skew and slew options from the layout settings into the tool settings (`tools/`), with the same values; layout runs 51 (800 MHz) and 52 (900 MHz), built with `make final` from a clean checkout of commit `d13201c`, gave the release build's final DEF, GDS, netlist and parasitics again, byte for byte, for both grades.
 
 The first release attempt, commit `e8784cc`, signed off both levels too (sign-off runs 10 and 11), but `make handoff-compare` found the 900 MHz abstract's M7 VSS straps 0.108 um longer than the 800 MHz grade's. The 900 MHz grade's M6 straps now start three tracks lower, so that its straps stay inside the core, and its offset table was rebuilt for the new layout (`runs/grade_900.rst`, runs 31 to 34).
 
