@@ -132,7 +132,12 @@ routed-picture: final
 	ROUTED_DEF=$(FINAL_DEF) PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit runs/routed_picture.tcl
 
-# the committed floorplan picture of a level: macros, placed cells and the clock tree, drawn from its final DEF
+# the committed floorplan picture of a level: macros, cell density and the clock tree, drawn from its final DEF
+# in the viewer's window system without a screen
+# The viewer exits with status 0 even after a failed script, so the picture and the script's own lines are checked.
 floorplan-picture: final
+	@rm -f runs/floorplan_$(LEVEL).png
 	ROUTED_DEF=$(FINAL_DEF) PICTURE=runs/floorplan_$(LEVEL).png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit runs/floorplan_picture.tcl
+	    openroad -no_init -no_splash -gui runs/floorplan_picture.tcl > $(BUILD)/floorplan_picture.log 2>&1; \
+	    grep "^picture:" $(BUILD)/floorplan_picture.log; \
+	    ! grep -q "^picture: FAILED" $(BUILD)/floorplan_picture.log && test -s runs/floorplan_$(LEVEL).png

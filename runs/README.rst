@@ -69,6 +69,7 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 50     GDS               +31.1     0         +6.2 ps   not read  -      not read, see the record
 51     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 52     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
+53     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -115,7 +116,14 @@ report (setup at SS, hold at FF). None of them is in a release. Runs 51 (800 MHz
 and 52 (900 MHz) are ``make final`` of commit ``d13201c`` from a clean
 checkout, after the tree builder's own options moved into the tool
 settings: their final DEF, GDS, netlist and parasitics equal those of runs
-35 and 36 byte for byte, so their figures are those runs'.
+35 and 36 byte for byte, so their figures are those runs'. Run 53 is ``make LEVEL=porrima_900
+floorplan-picture`` in the working build after those commits, which
+rebuilt the 900 MHz grade to the same final DEF; the picture
+``floorplan_porrima_900.png`` is now drawn from it by the new
+``floorplan_picture.tcl``, with the macros, a map of the placement density
+and the clock tree down to the clock gates, and with all routing but the
+clock tree's left out. The picture's earlier versions drew every clock
+net and every placed cell.
 
 Records
 -------

@@ -26,7 +26,7 @@ Make targets take `LEVEL=porrima` (the default) or `LEVEL=porrima_900`.
 The 900 MHz grade's settings are in `flow/porrima_900.mk`, and
 `flow/levels.mk` holds what differs between the levels.
 
-![Floorplan of the 900 MHz grade with its placed cells and clock tree, routing left out (layout run 34, which run 36 repeats)](runs/floorplan_porrima_900.png)
+![Floorplan of the 900 MHz grade: macros, placement density (0 to 100%, macros at 100%) and the clock tree from the clock muxes down to the clock gates, the SRAM clock pins and the ungated flip-flops in red, routing left out (drawn from the final DEF of layout run 53, which equals runs 34, 36 and 52)](runs/floorplan_porrima_900.png)
 
 ## Status
 
