@@ -38,7 +38,7 @@ Two things set the length. The ``core_clk`` pin sits at (24.9, 0) um, in the
 lower left corner of the 149.0 by 223.6 um die, where the 800 MHz grade's
 pins fix it, so the tree first crosses half the die before it branches.
 And 8,621 of the 10,672 flip-flops sit behind one of 211 clock gates, of
-which seven drive 378 to 517 flip-flops each and six drive 130 to 159: each
+which six drive 378 to 517 flip-flops each and eight drive 130 to 159: each
 such gate gets a tree of two levels of its own, and the tree builder
 balances every other branch to it (it reports the gates reached 128.3 ps
 before the last register).
@@ -103,8 +103,8 @@ What they showed
 * The gates. The tree builder's own gate copying (run 38) made no copy, and
   its tree step took 990 s in place of 9 s. Copies made by script (runs 39
   and 40: 1,172 and 516 copies) removed the levels below the gates, and
-  4,992 flip-flops of run 39 hang straight on a gate. But the 1,383 gates of
-  run 39 were then reached through five buffer levels, not four, and drove
+  4,992 flip-flops of run 39 hang straight on a gate. But the gates of those
+  4,992 were then reached through five buffer levels, not four, and drove
   their flip-flops with slower edges (54.3 ps of slew at a register, against
   41.8 ps): the mean rose by 8 to 9 ps. The gates' own trees are not the
   whole cause.
