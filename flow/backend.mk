@@ -92,18 +92,21 @@ handoff-check:
 	$(HANDOFF_CHECK) $(HANDOFF) $(FINAL_DEF)
 
 # The check must fail on copies of the hand-off with one port taken out of a Liberty view or of the abstract,
-# and the comparison on an abstract with one pin moved along its edge.
+# or with the slow functional view handed off as the fast one (as a session with both corners loaded
+# writes it), and the comparison on an abstract with one pin moved along its edge.
 handoff-check-bad:
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef $(HANDOFF_BAD)/moved
-	@for view in liberty lef; do ln -s $(CURDIR)/$(HANDOFF)/* $(HANDOFF_BAD)/$$view/; done
-	@rm $(HANDOFF_BAD)/liberty/porrima_func_slow.lib $(HANDOFF_BAD)/lef/porrima.lef
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef $(HANDOFF_BAD)/corner $(HANDOFF_BAD)/moved
+	@for view in liberty lef corner; do ln -s $(CURDIR)/$(HANDOFF)/* $(HANDOFF_BAD)/$$view/; done
+	@rm $(HANDOFF_BAD)/liberty/porrima_func_slow.lib $(HANDOFF_BAD)/lef/porrima.lef $(HANDOFF_BAD)/corner/porrima_func_fast.lib
+	@cp $(HANDOFF)/porrima_func_slow.lib $(HANDOFF_BAD)/corner/porrima_func_fast.lib
 	tclsh tests/cases/handoff_drop_port.tcl liberty $(HANDOFF)/porrima_func_slow.lib $(HANDOFF_BAD)/liberty/porrima_func_slow.lib host_req_valid
 	tclsh tests/cases/handoff_drop_port.tcl lef $(HANDOFF)/porrima.lef $(HANDOFF_BAD)/lef/porrima.lef mem_resp_valid
 	tclsh tests/cases/handoff_move_pin.tcl $(HANDOFF)/porrima.lef $(HANDOFF_BAD)/moved/porrima.lef mem_resp_valid 0 1.44
 	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/liberty,handoff_liberty,^FAIL porrima_func_slow.lib: no pin host_req_valid)
 	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/lef,handoff_lef,^FAIL porrima.lef: no pin mem_resp_valid)
+	$(call expect_failure,handoff-check,HANDOFF=$(HANDOFF_BAD)/corner,handoff_corner,^FAIL porrima_func_fast.lib: host_resp_valid has a min clock-to-output of [0-9.]+ ps)
 	$(call expect_failure,handoff-compare,HANDOFF_OTHER=$(HANDOFF_BAD)/moved,handoff_moved_pin,^FAIL porrima.lef: pin mem_resp_valid has shapes)
-	@echo "handoff-check-bad: PASS, the check fails on both bad views and the comparison on the moved pin"
+	@echo "handoff-check-bad: PASS, the check fails on the three bad views and the comparison on the moved pin"
 
 # the abstract against that of another speed grade, which must drop into the same place
 HANDOFF_OTHER ?= build/porrima_900/handoff

@@ -438,9 +438,28 @@ proc read_liberty {path} {
     set related ""
     set type ""
     set in_timing 0
+    set table 0
+    set numbers {}
     set file [open $path]
     while {[gets $file line] >= 0} {
         if {![regexp {^\s*(\w+)} $line -> word]} { set word "" }
+
+        # Delay tables of a timing group: every number in the quoted rows of cell_rise and cell_fall
+        if {$table} {
+            foreach row [regexp -all -inline {"[^"]*"} $line] {
+                foreach value [split [string trim $row \"] ,] {
+                    set value [string trim $value]
+                    if {![string is double -strict $value]} {
+                        fail "[file tail $path]: can't read the delay $value of pin $pin"
+                        continue
+                    }
+                    lappend numbers $value
+                }
+            }
+        }
+        if {$in_timing && $word in {cell_rise cell_fall} && [string first \{ $line] >= 0} {
+            set table [expr {$depth + 1}]
+        }
         switch -- $word {
             cell {
                 if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
@@ -455,6 +474,7 @@ proc read_liberty {path} {
                 if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} {
                     set pin_depth $depth
                     dict set pins $pin direction ""
+                    dict set pins $pin delays {}
                     dict set arcs $pin {}
                 }
             }
@@ -466,6 +486,7 @@ proc read_liberty {path} {
                     set in_timing [expr {$depth + 1}]
                     set related ""
                     set type combinational
+                    set numbers {}
                 }
             }
             related_pin {
@@ -477,8 +498,12 @@ proc read_liberty {path} {
         }
         if {[string first \{ $line] < 0 && [string first \} $line] < 0} continue
         incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+        if {$table && $depth < $table} { set table 0 }
         if {$in_timing && $depth < $in_timing} {
             dict lappend arcs $pin [list $related $type]
+            if {$type in {rising_edge falling_edge}} {
+                dict set pins $pin delays [concat [dict get $pins $pin delays] [list $related] $numbers]
+            }
             set in_timing 0
         }
         if {$pin ne "" && $depth <= $pin_depth} {
@@ -516,8 +541,10 @@ set setups {setup_rising setup_falling}
 set holds {hold_rising hold_falling}
 set launches {rising_edge falling_edge}
 
+set liberty {}
 foreach {mode corner file sdc_corner} $views {
     set pins [read_liberty $handoff/$file]
+    dict set liberty $mode $corner $pins
     set read [dict get $constraints $mode $sdc_corner]
     set sdc_file porrima_${mode}_$sdc_corner.sdc
     set groups [tcl::mathop::+ {*}[lmap pin [dict keys $pins] { llength [dict get $pins $pin arcs] }]]
@@ -596,6 +623,48 @@ foreach {mode corner file sdc_corner} $views {
         note "$file: [llength $names] inputs are unread, no instance pin in the netlist connects to them; $what: [join $names]"
     }
     puts "liberty $file: $checked data ports checked against their clocks"
+}
+
+# Corners: each view must carry its own corner's delays. A fast view written with the slow
+# libraries loaded as well carries the slow clock-to-output, which hides hold misses at the top. The
+# tables of the two corners need not have the same size, so for each output the shortest and the
+# longest clock-to-output entry of the fast view must each lie below those of the slow view.
+foreach mode {func shift} {
+    set slow [dict get $liberty $mode slow]
+    set fast [dict get $liberty $mode fast]
+    set compared 0
+    set ratios {}
+    foreach port $outputs {
+        if {![dict exists $slow $port delays] || ![dict exists $fast $port delays]} continue
+        set found {}
+        foreach view {slow fast} {
+            set numbers [lmap value [dict get [set $view] $port delays] {
+                if {![string is double -strict $value]} continue; set value }]
+            dict set found $view $numbers
+        }
+        if {![llength [dict get $found slow]] && ![llength [dict get $found fast]]} continue
+        if {![llength [dict get $found slow]] || ![llength [dict get $found fast]]} {
+            fail "porrima_${mode}_fast.lib: $port has clock-to-output arcs in one corner's view only"
+            continue
+        }
+        foreach bound {min max} {
+            set a [tcl::mathfunc::$bound {*}[dict get $found fast]]
+            set b [tcl::mathfunc::$bound {*}[dict get $found slow]]
+            if {$b <= 0 || $a >= $b} {
+                fail "porrima_${mode}_fast.lib: $port has a $bound clock-to-output of $a ps, not below the slow view's $b ps"
+                continue
+            }
+            lappend ratios [expr {$a / $b}]
+        }
+        incr compared
+    }
+    if {!$compared} {
+        fail "porrima_${mode}_slow.lib and porrima_${mode}_fast.lib: no clock-to-output delay to compare"
+    } elseif {[llength $ratios]} {
+        puts "liberty porrima_${mode}_fast.lib against porrima_${mode}_slow.lib: $compared outputs, shortest and longest\
+            clock-to-output below the slow view's, at [format %.2f [tcl::mathfunc::min {*}$ratios]] to\
+            [format %.2f [tcl::mathfunc::max {*}$ratios]] of them"
+    }
 }
 
 # Routed DEF: die, SRAM band and the supply straps
