@@ -247,7 +247,9 @@ that of a model run is from ``make model``.
        never read back, so a missing pin or arc would reach the chip.
      - medium
      - Views of each mode at SS and FF from the mode's own constraints,
-       checked against the netlist, the abstract and the die.
+       each corner in a session of its own, checked against the netlist,
+       the abstract and the die, and the fast views' clock-to-output against
+       the slow views'.
      - ``make handoff-check``, ``make handoff-check-bad``
      - passes: ``make handoff-check`` in ``make signoff``, and the
        check fails on each bad view

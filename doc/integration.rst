@@ -76,7 +76,10 @@ routed database. ``make signoff`` runs it too, checks the views with
 
 Each Liberty view is written in a session that loads only its own corner,
 so that the fast view carries no slow-corner delays, and from constraints
-without the ports' driving cells. The views keep the block's derates on
+without the ports' driving cells. ``make handoff-check`` fails where an
+output's shortest or longest clock-to-output in the fast view is not below
+the slow view's; in layout runs 54 and 55 the fast entries were 0.49 to 0.73
+of the slow ones (``runs/handoff_views.rst``). The views keep the block's derates on
 input setup and hold arcs. Clock-to-output and clock arcs carry no derate,
 so your own derate applies to them once. The release notes list the
 checksums of these files for the release run.
@@ -385,6 +388,13 @@ Porrima-SGE specification, Speed grade 900 MHz.
 The grade tolerates ``cfg_clk`` up to 25 ps later or earlier than
 ``core_clk`` at the pins, as the 800 MHz grade does, so one chip clock plan
 serves both grades.
+
+The grade's worst hold slack at FF is smaller than the 800 MHz grade's:
++4.5 ps in shift mode and +5.8 ps in functional mode in sign-off run 13.
+Flat timing at a top level can read hold inside a block a few picoseconds
+worse than the block's own analysis, so a flat hold check of a chip with
+this grade may show misses inside the block that its sign-off does not. No
+such top has been timed here.
 
 Each port budget is the 800 MHz grade's share of the period, rounded up to a
 whole ps. Drive, loads, minimum delays and uncertainties are those of Port

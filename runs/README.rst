@@ -70,6 +70,8 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 51     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 52     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 53     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
+54     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+55     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -124,6 +126,13 @@ rebuilt the 900 MHz grade to the same final DEF; the picture
 and the clock tree down to the clock gates, and with all routing but the
 clock tree's left out. The picture's earlier versions drew every clock
 net and every placed cell.
+
+Runs 54 (800 MHz) and 55 (900 MHz) are ``make signoff`` of commit
+``08b0761`` on a machine replaced since the release run, from an empty
+build folder. Both grades' hand-off files (GDS, abstract, Liberty views,
+constraints, netlist, parasitics and offset table) have the SHA-256 sums
+that the release 1.1 notes list, so their figures are those of runs 35 and
+36; sign-off runs 14 and 15 judged them (``signoff.rst``).
 
 Records
 -------

@@ -390,3 +390,45 @@ machine. In a copy of the checkout whose make recipes write
 four constraint files, views and abstract as above. ``make handoff-check``,
 ``make handoff-check-bad`` and ``make handoff-readback`` then gave the
 passes, failures and figures above. No chip top has read the new files.
+
+Corners of the timing views
+---------------------------
+
+A timing view written in a session that has both corners' libraries loaded
+gets the slow corner's clock-to-output in its fast view too, and a top that
+reads such a view sees its hold at FF too good. ``make handoff`` writes each
+view in a session of its own with one corner (``CORNERS=slow`` or
+``CORNERS=fast``). In layout runs 54 and 55 the fast sessions' logs name the 15
+standard-cell Liberty files of the FF corner and none of SS, and the slow
+sessions' the 15 of SS and none of FF, each beside the four SRAM views,
+which are typical only and read at both corners.
+
+``scripts/check_handoff.tcl`` now also compares the two views of each mode:
+for every output it takes the shortest and the longest entry of the
+clock-to-output tables (``cell_rise`` and ``cell_fall`` of the
+``rising_edge`` and ``falling_edge`` groups) and fails where the fast view's
+is not below the slow view's, or where no output has such tables. The two
+corners' tables need not have the same number of entries, which is why the
+extremes are compared and not each entry. On the hand-offs of layout runs 54
+(800 MHz) and 55 (900 MHz) it printed::
+
+    liberty porrima_func_fast.lib against porrima_func_slow.lib: 632 outputs, shortest and longest clock-to-output below the slow view's, at 0.50 to 0.73 of them
+    liberty porrima_shift_fast.lib against porrima_shift_slow.lib: 632 outputs, shortest and longest clock-to-output below the slow view's, at 0.51 to 0.72 of them
+    handoff-check: PASS, 50 stated exceptions
+
+    liberty porrima_func_fast.lib against porrima_func_slow.lib: 632 outputs, shortest and longest clock-to-output below the slow view's, at 0.49 to 0.72 of them
+    liberty porrima_shift_fast.lib against porrima_shift_slow.lib: 632 outputs, shortest and longest clock-to-output below the slow view's, at 0.50 to 0.72 of them
+    handoff-check: PASS, 50 stated exceptions
+
+``make handoff-check-bad`` gains a third copy of the 800 MHz hand-off, in
+which the slow functional view stands as the fast one, and the check failed
+on it, with 1,264 problems, two for each output::
+
+    FAIL porrima_func_fast.lib: cfg_arready has a min clock-to-output of 473.6 ps, not below the slow view's 473.6 ps
+    FAIL porrima_func_fast.lib: cfg_arready has a max clock-to-output of 919.27 ps, not below the slow view's 919.27 ps
+    handoff-check: FAIL, 1264 problems, 50 stated exceptions
+
+The check catches a fast view that carries the slow delays. It would not
+catch a view whose delays are only partly slow, as long as each extreme
+stays below the slow view's; it has no bound of its own for the ratio
+between the corners.

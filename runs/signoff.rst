@@ -331,3 +331,30 @@ handoff-compare`` on its VSS straps, so it is not the release. Runs 12 and
 Run 11 judged the 900 MHz grade on layout run 30 and ended in SIGNOFF PASS porrima_900 (29 passed). Setup +50.0 ps (func SS), +3,810 ps (shift); hold +8.2 ps; IR 1.76% on VDD and 1.50% on VSS; coverage 100% of 483 lines and 261 branches; mutants 29 of 30 and 20 of 20; power 61.9 mW; DRC and LVS pass. Run 10 judged the 800 MHz grade on layout run 29, whose final DEF, netlist and parasitics are release 1.0's. It passed lock, placement, size, grid, structure, design, lvs, equiv, crossings, parasitics, electrical, slack, corners, bench, coverage, rtl, routing, power, ir, gatesim, drc, mutants and the timing audit, and ended in SIGNOFF PASS porrima (28 passed), with setup +52.7 ps, hold +7.6 ps and IR 2.64% and 2.78%, as in release 1.0. The mutant survivor is the one of runs 2 to 5.
 
 Run 13 judged the 900 MHz grade on layout run 36, whose final DEF is layout run 34's, and ended in SIGNOFF PASS porrima_900 (29 passed). Setup +35.4 ps (func SS), +3,817 ps (shift); hold +4.5 ps (shift, FF; +5.8 ps in func); IR 1.77% on VDD and 1.47% on VSS; coverage 100% of 483 lines and 261 branches; mutants 29 of 30 and 20 of 20; power 61.9 mW; DRC (69 of 345 windows, 0 violations, 71,923 markers in stock rules) and LVS pass; frozen pins and outline pass against the 800 MHz final DEF. Run 12 judged the 800 MHz grade on layout run 35, whose final DEF, netlist and parasitics are release 1.0's, and ended in SIGNOFF PASS porrima (28 passed), with setup +52.7 ps, hold +7.6 ps, IR 2.64% and 2.78% and 54.9 mW, as in release 1.0. ``make signoff`` ended with exit status 0; ``runs/signoff.csv`` holds both runs' figures.
+
+Sign-off runs 14 and 15, on a replaced machine
+----------------------------------------------
+
+The machine that built release 1.1 was replaced, and its build folders
+with it. ``make signoff`` of commit ``08b0761``, from an empty build folder
+beside the locked limits, rebuilt both levels from the committed files
+(layout runs 54 and 55), wrote both hand-offs, ran sign-off runs 14
+(``porrima``) and 15 (``porrima_900``) side by side, then the project's
+checks, and ended with exit status 0 after 2 hours 59 minutes, with a CI
+run of the same commit beside its first layout builds. The hand-off
+check of that run was the one of commit ``7454acc``, committed while the
+layouts were built, which also compares the fast views with the slow ones
+(``handoff_views.rst``).
+
+Run 14 ended in SIGNOFF PASS porrima (28 passed) and run 15 in SIGNOFF PASS
+porrima_900 (29 passed). ``runs/signoff.csv``, which ``--record`` wrote
+again, is byte for byte the file of runs 12 and 13, so every figure it
+holds is the same: setup +52.7 / +35.4 ps (func SS), hold +7.6 / +4.5 ps
+(FF), IR drop 2.64% and 2.78% / 1.77% and 1.47%, power 54.9 / 61.9 mW
+(800 / 900 MHz). The DRC notes give 47,600 and 71,923 markers in the rules
+that stock blocks break too, as in runs 12 and 13. The project's checks
+gave the release figures again (insertion 344.3 / 333.7 ps, skew 56.7 /
+43.4 ps, nominal arrival 315.7 / 296.4 ps, hold buffers 4.20 / 4.40%, SLVT
+8.70 / 10.78%, 16 chains shifted), the hand-off constraints read back with
+the release run's figures, and every hand-off file of both grades has the
+SHA-256 sum that the release 1.1 notes list.

@@ -30,7 +30,9 @@ The 900 MHz grade's settings are in `flow/porrima_900.mk`, and
 
 ## Status
 
-This is **release 1.1**, commit `5983cfe`. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 35 (800 MHz) and 36 (900 MHz), wrote both hand-offs, ran sign-off runs 12 (`porrima`) and 13 (`porrima_900`) side by side, then the project's own checks, the hand-off view check and the read-back of each level, the comparison of the two abstracts and the four-state reset check, and ended with exit status 0 after 2 hours 43 minutes, beside a CI run of the same commit during its layout builds. Run 12 ended in SIGNOFF PASS, on a layout whose final DEF, netlist and parasitics are release 1.0's; run 13 ended in SIGNOFF PASS. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit add this README, the run records and the documents that report the run, and the reason given in the pending row. One of them, `729e44f`, moves the clock tree builder's own skew and slew options from the layout settings into the tool settings (`tools/`), with the same values; layout runs 51 (800 MHz) and 52 (900 MHz), built with `make final` from a clean checkout of commit `d13201c`, gave the release build's final DEF, GDS, netlist and parasitics again, byte for byte, for both grades.
+This is **release 1.1**, commit `5983cfe`. `make signoff` of that commit, from a clean checkout beside the locked limits, built layout runs 35 (800 MHz) and 36 (900 MHz), wrote both hand-offs, ran sign-off runs 12 (`porrima`) and 13 (`porrima_900`) side by side, then the project's own checks, the hand-off view check and the read-back of each level, the comparison of the two abstracts and the four-state reset check, and ended with exit status 0 after 2 hours 43 minutes, beside a CI run of the same commit during its layout builds. Run 12 ended in SIGNOFF PASS, on a layout whose final DEF, netlist and parasitics are release 1.0's; run 13 ended in SIGNOFF PASS. The release notes are in `doc/release_notes_1_1.rst`. The commits after the release commit add this README, the run records and the documents that report the run, and the reason given in the pending row. One of them, `729e44f`, moves the clock tree builder's own skew and slew options from the layout settings into the tool settings (`tools/`), with the same values; layout runs 51 (800 MHz) and 52 (900 MHz), built with `make final` from a clean checkout of commit `d13201c`, gave the release build's final DEF, GDS, netlist and parasitics again, byte for byte, for both grades. Commit `7454acc` adds a comparison of the corners to the hand-off check, with a bad case that it must fail on; it changes no layout script and no hand-off file.
+
+The machine that built the release was later replaced, with its build folders. On the new machine, `make signoff` of commit `08b0761`, from an empty build folder, rebuilt both levels from the committed files (layout runs 54 and 55) and ended with exit status 0 after 2 hours 59 minutes: sign-off runs 14 and 15 ended in SIGNOFF PASS with the figures of runs 12 and 13 (`runs/signoff.csv` came out byte for byte the same), and every hand-off file of both grades has the checksum that the release notes list (`runs/signoff.rst`). Its hand-off check, from commit `7454acc`, now also holds each fast Liberty view's clock-to-output below the slow view's, so that a fast view written with the slow libraries loaded cannot be handed off (`runs/handoff_views.rst`).
 
 The first release attempt, commit `e8784cc`, signed off both levels too (sign-off runs 10 and 11), but `make handoff-compare` found the 900 MHz abstract's M7 VSS straps 0.108 um longer than the 800 MHz grade's. The 900 MHz grade's M6 straps now start three tracks lower, so that its straps stay inside the core, and its offset table was rebuilt for the new layout (`runs/grade_900.rst`, runs 31 to 34).
 
@@ -53,7 +55,7 @@ from its row, within the offset check's 10 ps.
 The RTL and the testbench are those of release 1.0. Figures on the SRAM
 paths, power and IR drop rest on the kit's typical-only fakeram timing
 views and on the specification's power figure for each macro (scaled by
-900/800 on the 900 MHz grade), so they are estimates. `make ci` (`.ci/run`) passed on a clean checkout of the release commit with an empty HOME, in 14 minutes while the release run built its layouts beside it.
+900/800 on the 900 MHz grade), so they are estimates. `make ci` (`.ci/run`) passed on a clean checkout of the release commit with an empty HOME, in 14 minutes while the release run built its layouts beside it, and on commit `08b0761` on the new machine, also in 14 minutes beside the layout builds of runs 54 and 55.
 
 ## Targets and measured results
 
@@ -103,7 +105,7 @@ assembly 21% under (`runs/synthesis.rst`).
 | A table of every intentional clock offset, with its path and reason, that matches the routed database, every offset within limit | 800 MHz: `doc/offsets.rst` and `signoff/offsets.csv`, 3 rows, every pin within 3.2 ps, largest 60.1 ps. 900 MHz: `doc/offsets_900.rst` and `signoff/offsets_900.csv`, 6 rows, every pin within 7.8 ps, largest 55.4 ps. All under 120 ps | layout runs 35 and 36, `make project-checks` in `make signoff` |
 | Hold-buffer share from the final routed database | 4.20% (800 MHz) and 4.40% (900 MHz) of standard-cell area, under 10% | layout runs 35 and 36, `make check-hold-share` |
 | The all-hit run, each dense line's elements in two lines: at most 16 cycles of latency and one line every two cycles | 9 (release 1.0) and 9 cycles, 2.000 (sliding pattern 2.000) and 2.000 (sliding pattern 2.000) cycles a line | `+test=workload`, goals of sign-off runs 12 and 13 |
-| Hand-over views | GDS, abstract LEF, Liberty of both modes at SS and FF, SDC by mode and corner, netlist, SPEF and the offset table of each grade, written by `make handoff`; `make handoff-check` passes on both; `make handoff-compare` passes (the 900 MHz abstract is byte for byte the 800 MHz grade's); the SDC read back at each corner gives func setup +49.0 / +30.6 ps at SS, hold +29.4 / +26.0 ps at SS and hold +9.4 / +6.6 ps (sign-off: setup +52.7 / +35.4 ps, hold +7.6 / +4.5 ps) at FF (800 / 900 MHz) | layout runs 35 and 36, `make signoff` |
+| Hand-over views | GDS, abstract LEF, Liberty of both modes at SS and FF, SDC by mode and corner, netlist, SPEF and the offset table of each grade, written by `make handoff`; `make handoff-check` passes on both, the fast views' clock-to-output at 0.49 to 0.73 of the slow views' (layout runs 54 and 55); `make handoff-compare` passes (the 900 MHz abstract is byte for byte the 800 MHz grade's); the SDC read back at each corner gives func setup +49.0 / +30.6 ps at SS, hold +29.4 / +26.0 ps at SS and hold +9.4 / +6.6 ps (sign-off: setup +52.7 / +35.4 ps, hold +7.6 / +4.5 ps) at FF (800 / 900 MHz) | layout runs 35 and 36, `make signoff` |
 
 ## Building
 
