@@ -329,9 +329,9 @@ and its fix applies to both grades.
      - passes in part: synthesis at 1,111 ps met the tag address (+47.2 ps at
        SS, +37.1 ps of hold at FF) with the tag macro 19 ps late and no
        offset on merge entries; insertion 333.7 ps. The nominal arrival is
-       296.4 ps, not 250 ps, and is listed in ``signoff/pending``; fourteen
-       tree runs on the grade's own netlist (layout runs 37 to 50) reached
-       291.3 ps at best
+       296.4 ps, not 250 ps, and is listed in ``signoff/pending``;
+       twenty-one tree runs on the grade's own netlist (layout runs 37 to
+       50 and 56 to 62) reached 272.2 ps at best, not released
    * - SG2
      - The plan's list of misses left out the lookup return into the data
        macro addresses, at -41 ps on D0 and -21, -15 and -8 ps on D1 to

@@ -167,7 +167,10 @@ Open and listed
   (``runs/grade_900.rst``). After the release run, fourteen tree runs on the
   grade's own netlist (layout runs 37 to 50, ``runs/clock_tree_900.rst``)
   reached 291.3 ps at best, with a stronger root buffer, which the release
-  does not take. The insertion limit holds (333.7 ps), and
+  does not take. Seven more (layout runs 56 to 62) reached 272.2 ps with
+  BUFx12f in the tree's inner stages and a non-default rule on every level,
+  but with that tree the data macros' rows of the offset table no longer
+  serve their address paths, so it waits for a table derived again from it. The insertion limit holds (333.7 ps), and
   ``signoff/pending`` lists the aim with its figures.
 * The offset step estimates the clock tree before routing, and a delay cell
   that it adds lands 6 to 16 ps later once routed; the data tag lands about

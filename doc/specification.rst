@@ -1149,8 +1149,9 @@ layout run 22). The means that the grade needed were the hold of the core to
 cfg crossing, a small clock schedule and the grid.
 
 * The tree was not shortened. The nominal arrival is 296.4 ps, about 46 ps
-  over the aim. Fourteen tree runs on the grade's own netlist (gate copies,
-  the tree builder's settings, the root buffer) reached 291.3 ps at best;
+  over the aim. Twenty-one tree runs on the grade's own netlist (gate copies,
+  the tree builder's settings, the root buffer, stronger tree cells) reached
+  272.2 ps at best, in a tree that the release does not take;
   the distance from the corner clock pin and the 10,672 flip-flops behind
   211 clock gates hold it there (Porrima-SGE runs, Clock tree of the
   900 MHz grade on its own netlist). The late offsets are

@@ -72,6 +72,13 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 53     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
 54     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 55     GDS               +30.6     0         +5.8 ps   0         0      9,508 cells, 9,193 macros
+56     GDS               +43.3     0         +5.9 ps   0         0      9,559 cells, 9,193 macros
+57     GDS               +26.4     0         +7.4 ps   0         0      9,500 cells, 9,193 macros
+58     GDS               +32.8     0         +4.2 ps   0         0      9,469 cells, 9,193 macros
+59     GDS               +29.0     0         +8.3 ps   0         0      9,563 cells, 9,193 macros
+60     GDS               +21.3     0         +5.4 ps   0         0      9,646 cells, 9,193 macros
+61     GDS               +33.7     0         +4.6 ps   0         0      9,575 cells, 9,193 macros
+62     GDS               +42.2     0         +6.4 ps   0         0      9,574 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -134,6 +141,13 @@ constraints, netlist, parasitics and offset table) have the SHA-256 sums
 that the release 1.1 notes list, so their figures are those of runs 35 and
 36; sign-off runs 14 and 15 judged them (``signoff.rst``).
 
+Runs 56 to 62 are clock tree trials of the 900 MHz grade with stronger
+tree cells, from commit ``2634afd``, each in a folder of its own and routed
+to the end (``runs/clock_tree_900.rst``). Their rows give the flow's routed
+report (setup at SS, hold at FF), the router's violations and the
+standard-cell area from the hold-buffer check. Run 62 has an empty offset
+table. None of them is in a release.
+
 Records
 -------
 
@@ -158,10 +172,11 @@ Records
 - ``grade_900.rst``: the 900 MHz grade from its first placement and route
   (run 22) to runs 30 and 34: crossings, clock schedule, grid, the clock
   tree attempts, the offsets that routing moved and the supply pins.
-- ``clock_tree_900.rst``: fourteen clock tree trials of the 900 MHz grade
-  on its own netlist (runs 37 to 50), where its clock time goes and why the
-  nominal arrival stays near 291 to 296 ps. ``clock_gate_copies.tcl`` is
-  the script of runs 39 and 40.
+- ``clock_tree_900.rst``: twenty-one clock tree trials of the 900 MHz
+  grade on its own netlist (runs 37 to 50 and 56 to 62), where its clock
+  time goes, and why the nominal arrival came down to 272 ps at best and
+  no further. ``clock_gate_copies.tcl`` is the script of runs 39 and 40,
+  and ``clock_buffer_swap.tcl`` that of run 59.
 - ``sram_sensitivity.rst``: the SS-to-TT ratio of the kit's cells and run
   9 timed with every SRAM arc scaled by it, an estimate outside sign-off.
 - ``clock_schedule.rst``: the clock offset table, tried on run 9's netlist

@@ -124,27 +124,126 @@ What they showed
   all and more (301.3 ps, insertion and skew over their limits, setup
   -45.1 ps).
 
+Stronger tree cells (layout runs 56 to 62)
+------------------------------------------
+
+The runs above changed where the tree's cells go and how many there are. These
+change how fast each stage is. The clock path of ``u_flush.walking``, an
+ungated flip-flop, read on the routed release layout (run 55, which is run 36
+rebuilt byte for byte, at SS, late), shows why:
+
+=================================  ========  ======  ==========  ==========
+Stage                              Fanout    Load    Slew out    Delay (ps)
+=================================  ========  ======  ==========  ==========
+root buffer at the mux (BUFx12)    1         20.1    28.3        24.9
+first trunk stage (BUFx12)         3         26.4    35.8        55.8
+inner stage (BUFx12)               8         40.7    49.0        47.3
+inner stage (BUFx12)               8         41.6    51.6        46.0
+inner stage (BUFx12)               5         26.2    35.8        48.6
+leaf (BUFx8), 13 flip-flops        13        11.3    23.8        36.8
+=================================  ========  ======  ==========  ==========
+
+Loads are in fF. Each stage after the root is a BUFx12 that drives 26 to
+42 fF, most of it wire, at 46 to 56 ps. The tree builder sizes its cells by load against
+its 60 ps slew aim, which BUFx12 meets at these loads. From the kit's SS
+tables, BUFx12f drives 40 fF about 8 ps faster than BUFx12 for 1.1 fF more
+input capacitance. Swapping the 235
+BUFx12 cells of the release tree for BUFx12f in a scratch session on run 55's
+tree database, with wires estimated from placement, moved the median
+``core_clk`` arrival from 287.8 to 262.8 ps. BUFx16f gave 266.4 ps and
+BUFx24 282.7 ps, and swapping the 1,045 BUFx6f leaves as well was 3.6 ps
+slower, because their larger input slows the stage above.
+
+Each run below is commit ``2634afd``, built with ``make LEVEL=porrima_900
+BUILD=build/trials/NAME ... final`` from the grade's own synthesis and
+placement, and measured with ``make check-clock-tree check-offsets
+check-vt-share check-hold-share`` on its final DEF. The options are given in
+``tools/README.rst``. Run 59 adds the swap of ``runs/clock_buffer_swap.tcl``
+to the post-tree hook. It ran first with the same lines inline, and again in
+a scratch checkout that sources the script at the top of the hook, from an
+empty build folder, with the same figures. Run 62 is run 61 with an empty
+offset table.
+
+=====  ==========================================================  =========  =========  ======  =======  =======  =====  =====
+Run    Change to the release's tree                                Nominal    Insertion  Skew    Offsets  Setup    Hold   SLVT
+=====  ==========================================================  =========  =========  ======  =======  =======  =====  =====
+36     none (the release)                                          296.4      333.7      43.4    pass     +30.6    +5.8   10.8%
+56     BUFx16f and BUFx24 added to the cell list                   308.9      345.3      53.2    fail     +43.3    +5.9   13.8%
+57     as run 56, slew aim 40 ps                                   296.2      337.3      39.7    pass     +26.4    +7.4   13.6%
+58     BUFx12f for the root, the inner stages and in the list      275.3      310.5      59.4    fail     +32.8    +4.2   17.3%
+59     BUFx12 swapped for BUFx12f after the tree is built          273.9      323.1      49.5    fail     +29.0    +8.3   10.1%
+60     as run 58, BUFx16f root                                     290.0      331.0      42.4    pass     +21.3    +5.4   11.1%
+61     as run 58, non-default rule on every level                  272.2      308.6      65.9    pass     +33.7    +4.6   18.3%
+62     as run 61, empty offset table                               267.8      289.7      46.1    n/a      +42.2    +6.4   16.4%
+=====  ==========================================================  =========  =========  ======  =======  =======  =====  =====
+
+Nominal arrival, insertion and skew are in ps at SS from the project's clock
+check; setup (SS) and hold (FF) are the flow's routed report. Every run
+routed with no router violation and passed the clock check, the hold-buffer
+share (4.4 to 5.1%) and the SLVT share.
+
+What they showed:
+
+* Larger cells in the list (runs 56 and 57) made the tree no faster: the
+  builder used them where its slew aim asked for them, not on the long
+  stages. BUFx12f as the tree's own cell (run 58) or swapped in after the
+  tree is built (run 59) took 21 to 23 ps off the routed nominal arrival.
+  The non-default rule on every level (run 61) took 3 ps more, the first
+  time that wider wires were routed on this grade's own netlist. A BUFx16f
+  root on the BUFx12f tree (run 60) let the builder build a different tree,
+  14 ps slower.
+* Run 61 is the best: 272.2 ps nominal and 308.6 ps of insertion at SS,
+  24.2 and 25.1 ps below the release, with every clock, offset, hold-buffer
+  and SLVT figure within its limit. On it, ``signoff`` with only the slack
+  and electrical checks passed (36 and 13 items). The tree built by the
+  builder from BUFx12f (runs 58 and 61) left repair with about 4,800 more
+  SLVT cells than the release (11,550 against 6,708, 18.3% against 10.8%),
+  and the swap after the tree (run 59) did not (10.1%). The cause was not
+  read.
+* Runs 56, 58 and 59 failed the offset check: the data tag, or data macro
+  0 or 1, landed 10 to 17 ps off its row once routed.
+* The schedule of the release was chosen against the release tree. On run
+  62's tree without the table, the data macros' clock pins already land 8 to
+  22 ps late and their address paths have +79.8 to +99.4 ps at SS, against
+  +42.2 ps for the whole block and +44.0 ps into the data tag address. With
+  the table (run 61), data macros 2 and 3 read +59.4 and +64.1 ps on their
+  address paths, less than without it. Their rows now need a delay cell
+  each, and their inputs took 29 and 8 more hold buffers, which is the likely
+  cause; those paths were not read one by one. The rows would no longer
+  serve the paths that the table gives for them.
+
+Run 61's tree is not taken into the release. It leaves the aim missed by
+22 ps, and it needs the grade's offset table derived again from the new
+tree (the data macros' rows above all), then the hold, the sign-off of the
+grade and its hand-off, which is the next work on this grade.
+
 Outcome
 -------
 
-Fourteen runs, three kinds of change (the gates, the tree builder's
-settings and the root), each from a cause read on the release tree, leave
-the nominal arrival at 291.3 ps at best, 41 ps over the aim of about
-250 ps. What the paths show is the distance from the corner pin (the first
-trunk stage alone takes 55.8 ps) and the number of sinks, 10,672
-flip-flops behind 211 gates, which take three to five buffer levels above
-the gates in every run, however the gates are arranged (runs 39 and 40). No option of
-the tree builder changed that.
+Twenty-one runs, four kinds of change (the gates, the tree builder's
+settings, the root and the strength of the tree's cells), each from a cause
+read on the release tree, leave the nominal arrival at 272.2 ps at best
+(run 61), 22 ps over the aim of about 250 ps. What the paths show is the
+distance from the corner pin (the root and the first trunk stage take 69 to
+81 ps before the first branch, in runs 59 and 36) and the number of sinks,
+10,672 flip-flops behind 211 gates, which take four buffer levels above most
+gates, the root included, and two below the largest (counted level by level
+on the trees of runs 55 and 61), and as many or more however the gates are
+arranged (runs 39 and 40). With BUFx12f those stages and the
+gate take 18 to 50 ps each. No option of the tree builder removed a level.
 
-Run 50's root is not taken into the release. Its 5.1 ps close little of the
-gap; the step from the tree's estimate to the routed figure varies from
-27.6 ps (runs 37 and 34) to 42.1 ps (run 48), so a gain at the tree step
-is no gain until routed; and taking it would rebuild the grade's offset
-table, hold repair and sign-off for no target met. ``signoff/pending``
-keeps the aim, with the release's 296.4 ps and this record's best,
-291.3 ps. The insertion limit holds (333.7 ps in the release).
+Run 50's root is not taken into the release either. Its 5.1 ps close
+little of the gap, and a gain at the tree step is no gain until routed (the
+step from the tree's estimate to the routed figure varied from 27.6 to
+42.1 ps). ``signoff/pending`` keeps the aim, with the release's 296.4 ps and
+this record's best, 272.2 ps. The insertion limit holds (333.7 ps in the
+release).
 
-What would move the floor, and was not tried here: a clock pin nearer the
-die's centre, which the pins frozen against the 800 MHz grade rule out, and
-a hand-built trunk (an H-tree of placed buffers with the tree builder only
-at the taps), which the flow does not have.
+What would move the floor further, and was not tried here: a clock pin nearer
+the die's centre, which the pins frozen against the 800 MHz grade rule out.
+A hand-built trunk of placed buffers to the die's centre, with the tree
+builder only at the taps, was not built either. The tree's first trunk stage
+already runs from the corner to (39.0, 109.6) um, where the tree first
+branches, and on run 59 the root and that stage take 69.4 ps, so a trunk
+could gain part of that at most, while the die's far corner stays as far
+from the pin.

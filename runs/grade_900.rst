@@ -126,7 +126,9 @@ Since these attempts decided nothing for this grade, the tree was tried
 again on the grade's own netlist after the release run, in layout runs 37
 to 50 (``runs/clock_tree_900.rst``): gate copies, the tree builder's
 settings and the root buffer. The best, a BUFx16f root, routed to 291.3 ps
-against the release's 296.4 ps, and was not taken into the release.
+against the release's 296.4 ps, and was not taken into the release. Runs 56
+to 62 gave the tree stronger cells and reached 272.2 ps, also outside the
+release.
 
 Grid (run 24)
 -------------

@@ -45,10 +45,13 @@ crossings repaired for the tolerated cfg_clk skew, and M5 and M6 straps at
 half the pitch for its scaled SRAM power. Its nominal clock arrival stays
 near 296 ps against the plan's aim of about 250 ps, which
 `signoff/pending` lists; the insertion limit of 350 ps holds
-(`runs/grade_900.rst`). Fourteen clock tree trials on the grade's own
-netlist after the release run (layout runs 37 to 50, commit `1aeb505`,
-`runs/clock_tree_900.rst`) reached 291.3 ps at best, and none is in the
-release. Its hold margin at FF is small, +4.5 ps in sign-off
+(`runs/grade_900.rst`). Twenty-one clock tree trials on the grade's own
+netlist after the release run (layout runs 37 to 50, commit `1aeb505`, and
+56 to 62, commit `2634afd`, `runs/clock_tree_900.rst`) reached 272.2 ps at
+best, with BUFx12f for the tree's inner stages and a non-default rule on
+every level (run 61), and none is in the release: the best tree moves the
+data macros' address paths so that the offset table must be derived again
+before it can be signed off. Its hold margin at FF is small, +4.5 ps in sign-off
 (+8.2 ps in the first release attempt), and its data tag offset is 7.8 ps
 from its row, within the offset check's 10 ps.
 
@@ -81,7 +84,7 @@ groups and the SRAM what-if were read.
 | Starting utilization | 56% (800 MHz); reported (900 MHz) | 56.45% | 56.42% | layout runs 35 and 36, `make project-checks` |
 | Outline, height over width | 1.5 | 1.5000 | 1.5000 | layout runs 35 and 36 |
 | core_clk insertion delay at SS | at most 350 ps | 344.3 ps | 333.7 ps | layout runs 35 and 36 |
-| core_clk nominal arrival at SS | about 250 ps (900 MHz aim) | 315.7 ps | 296.4 ps, listed in `signoff/pending`; 291.3 ps at best in the tree trials (layout run 50, not released) | layout runs 35 and 36; runs 37 to 50 |
+| core_clk nominal arrival at SS | about 250 ps (900 MHz aim) | 315.7 ps | 296.4 ps, listed in `signoff/pending`; 272.2 ps at best in the tree trials (layout run 61, not released) | layout runs 35 and 36; runs 37 to 50 and 56 to 62 |
 | Skew among flip-flops outside the schedule | at most 80 ps | 56.7 ps | 43.4 ps | layout runs 35 and 36 |
 | Scheduled offsets, SRAM clocks and merge loop | within 120 ps, table matches the layout | 3 rows, largest 60.1 ps, every pin within 3.2 ps | 6 rows, largest 55.4 ps, every pin within 7.8 ps | layout runs 35 and 36, `doc/offsets.rst`, `doc/offsets_900.rst` |
 | SRAM paths with the macros slowed by the kit's SS/TT ratio | non-negative (aim) | +52.0 ps or more (estimate) | +21.4 ps or more (estimate) | layout runs 19 and 34, `make sram-whatif` |
