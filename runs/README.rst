@@ -79,6 +79,7 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 60     GDS               +21.3     0         +5.4 ps   0         0      9,646 cells, 9,193 macros
 61     GDS               +33.7     0         +4.6 ps   0         0      9,575 cells, 9,193 macros
 62     GDS               +42.2     0         +6.4 ps   0         0      9,574 cells, 9,193 macros
+63     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -141,12 +142,13 @@ constraints, netlist, parasitics and offset table) have the SHA-256 sums
 that the release 1.1 notes list, so their figures are those of runs 35 and
 36; sign-off runs 14 and 15 judged them (``signoff.rst``).
 
-Runs 56 to 62 are clock tree trials of the 900 MHz grade with stronger
+Runs 56 to 63 are clock tree trials of the 900 MHz grade with stronger
 tree cells, from commit ``2634afd``, each in a folder of its own and routed
 to the end (``runs/clock_tree_900.rst``). Their rows give the flow's routed
 report (setup at SS, hold at FF), the router's violations and the
 standard-cell area from the hold-buffer check. Run 62 has an empty offset
-table. None of them is in a release.
+table, and run 63 a table derived from run 62. None of them is in a
+release.
 
 Records
 -------
@@ -173,9 +175,9 @@ Records
   (run 22) to runs 30 and 34: crossings, clock schedule, grid, the clock
   tree attempts, the offsets that routing moved and the supply pins.
 - ``clock_tree_900.rst``: twenty-one clock tree trials of the 900 MHz
-  grade on its own netlist (runs 37 to 50 and 56 to 62), where its clock
-  time goes, and why the nominal arrival came down to 272 ps at best and
-  no further. ``clock_gate_copies.tcl`` is the script of runs 39 and 40,
+  grade on its own netlist (runs 37 to 50 and 56 to 63), where its clock
+  time goes, why the nominal arrival came down to 272 ps at best and no
+  further, and an offset table for the faster tree (run 63). ``clock_gate_copies.tcl`` is the script of runs 39 and 40,
   and ``clock_buffer_swap.tcl`` that of run 59.
 - ``sram_sensitivity.rst``: the SS-to-TT ratio of the kit's cells and run
   9 timed with every SRAM arc scaled by it, an estimate outside sign-off.

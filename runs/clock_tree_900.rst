@@ -215,7 +215,70 @@ What they showed:
 Run 61's tree is not taken into the release. It leaves the aim missed by
 22 ps, and it needs the grade's offset table derived again from the new
 tree (the data macros' rows above all), then the hold, the sign-off of the
-grade and its hand-off, which is the next work on this grade.
+grade and its hand-off. Run 63 below derives that table.
+
+A schedule for the stronger tree (layout run 63)
+------------------------------------------------
+
+Run 63 is run 61 with an offset table derived from run 62, that is from the
+same tree without a table. Each row starts from where its macro's clock pin
+lands without one, and moves it by half the difference between the what-if
+slacks of the macro's read side and of its inputs, so that the two come out
+equal in the what-if. The index tag row comes out at -61 ps, and stays at
+-60 ps as in the release table. Each table was given with ``OFFSET_TABLE``
+on make's command line; neither is committed.
+
+==============  ============  =============================  ========  ============  =============================
+Macro           Lands at      What-if without (in / out)     Row       Routed        What-if with (in / out)
+                (run 62)      (run 62)                                 (run 63)      (run 63)
+==============  ============  =============================  ========  ============  =============================
+index tag       +18.0         +180.0 / +21.6                 -60       -63.0         +145.2 / +38.8
+data tag        +6.1          +27.0 / +61.8                  +24       +23.6         +37.6 / +112.8
+data macro 0    +21.6         +62.8 / +83.4                  +32       +27.7         +57.0 / +68.4
+data macro 1    +21.9         +64.8 / +55.8                  +17       +18.1         +47.4 / +95.6
+data macro 2    +8.2          +80.1 / +78.8                  +8        +8.8          +78.4 / +58.0
+data macro 3    +10.1         +82.5 / +103.6                 +21       +20.4         +93.6 / +43.3
+==============  ============  =============================  ========  ============  =============================
+
+Offsets are in ps from the nominal arrival, and slacks in ps at SS with
+every SRAM arc scaled by the kit's SS-to-TT ratio (``make sram-whatif``, an
+estimate outside sign-off). The routed landing is from the offset check.
+
+Run 63 passed the project's clock, offset, hold-buffer and SLVT checks, and
+most of its figures are better than the release's:
+
+==============================================  ==========  ==========
+Figure                                          Run 36      Run 63
+==============================================  ==========  ==========
+Nominal arrival at SS                           296.4 ps    273.8 ps
+core_clk insertion at SS                        333.7 ps    302.7 ps
+Skew among flip-flops outside the schedule      43.4 ps     64.3 ps
+Largest offset error against its row            7.8 ps      4.3 ps
+Flow report, setup at SS                        +30.6 ps    +45.6 ps
+Flow report, hold at FF                         +5.8 ps     +7.4 ps
+Crossings, setup at SS (cfg to core, back)      +57.8,      +75.7,
+                                                +177.8 ps   +204.0 ps
+Crossings, hold at FF (cfg to core, back)       +50.7,      +35.7,
+                                                +41.8 ps    +53.5 ps
+Smallest SRAM what-if slack                     +21.4 ps    +37.6 ps
+Hold buffers, share of cell area                4.40%       4.89%
+SLVT share of cells                             10.78%      15.30%
+==============================================  ==========  ==========
+
+The first column is the release (run 36, whose final DEF is run 34's, on
+which its crossings and what-if were read with ``make path-groups`` and
+``make sram-whatif``), and run 63's crossings and what-if come from the same
+targets.
+
+The what-if moves between runs 62 and 63 are larger than the rows explain.
+Data macro 3 moved 10 ps later and its read side lost 60 ps, and data macro
+0 moved 6 ps later and its inputs lost 6 ps. The two runs repair and place
+a different netlist, since the offsets change hold and setup repair. So the
+"without" and "with" columns of such a table, taken from two runs, do not
+show what each row serves; read on one database with and without each row,
+they would. That measurement, run 63's table in the repository with its
+columns, and one ``make signoff`` of both grades (about three hours) are
+what taking this tree into a release needs. Run 63 was not signed off.
 
 Outcome
 -------

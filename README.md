@@ -49,9 +49,10 @@ near 296 ps against the plan's aim of about 250 ps, which
 netlist after the release run (layout runs 37 to 50, commit `1aeb505`, and
 56 to 62, commit `2634afd`, `runs/clock_tree_900.rst`) reached 272.2 ps at
 best, with BUFx12f for the tree's inner stages and a non-default rule on
-every level (run 61), and none is in the release: the best tree moves the
-data macros' address paths so that the offset table must be derived again
-before it can be signed off. Its hold margin at FF is small, +4.5 ps in sign-off
+every level (run 61), and none is in the release: that tree moves the
+data macros' address paths, so it needs an offset table of its own. Run 63
+derives one (273.8 ps nominal, 302.7 ps insertion, +45.6 ps of setup at SS
+and +7.4 ps of hold at FF in the flow's report), and awaits a `make signoff`. Its hold margin at FF is small, +4.5 ps in sign-off
 (+8.2 ps in the first release attempt), and its data tag offset is 7.8 ps
 from its row, within the offset check's 10 ps.
 
