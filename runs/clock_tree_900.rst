@@ -273,12 +273,42 @@ targets.
 The what-if moves between runs 62 and 63 are larger than the rows explain.
 Data macro 3 moved 10 ps later and its read side lost 60 ps, and data macro
 0 moved 6 ps later and its inputs lost 6 ps. The two runs repair and place
-a different netlist, since the offsets change hold and setup repair. So the
-"without" and "with" columns of such a table, taken from two runs, do not
-show what each row serves; read on one database with and without each row,
-they would. That measurement, run 63's table in the repository with its
-columns, and one ``make signoff`` of both grades (about three hours) are
-what taking this tree into a release needs. Run 63 was not signed off.
+a different netlist, since the offsets change hold and setup repair, so
+"without" and "with" columns taken from two runs do not show what each row
+serves. ``make offset-rows`` (``scripts/offset_rows.tcl``) reads each row on
+one database instead: the worst setup slack at SS into the macro's inputs
+and out of its clock pin, as built and with the pin moved back to the
+nominal arrival by an assigned delay on its last clock wire, a what-if in
+the timer. On run 63 (``make LEVEL=porrima_900 BUILD=build/trials/r63
+OFFSET_TABLE=... offset-rows``):
+
+==============  ========  =========================  =========================
+Macro           Offset    Inputs (nominal / built)   Read side (nominal / built)
+==============  ========  =========================  =========================
+index tag       -63.1     +162.2 / +162.2            +28.0 / +90.9
+data tag        +23.6     +29.0 / +54.6              +188.5 / +164.9
+data macro 0    +27.7     +44.1 / +74.0              +148.1 / +120.5
+data macro 1    +18.1     +45.3 / +64.4              +165.8 / +147.8
+data macro 2    +8.7      +86.6 / +95.3              +118.6 / +110.1
+data macro 3    +20.4     +88.9 / +110.6             +115.7 / +95.4
+==============  ========  =========================  =========================
+
+Each late row gives its macro's inputs 9 to 30 ps and takes 9 to 28 ps from
+its read side, and the index tag row gives its read 63 ps. The index tag's
+inputs do not move; their worst path was not read, and may start at that
+macro itself. At the nominal arrival, the index tag's read (+28.0 ps) and
+the data tag's inputs (+29.0 ps) are the tightest SRAM paths, and their rows
+bring them to +90.9 and +54.6 ps.
+
+The same reading on the release layout (``make LEVEL=porrima_900
+offset-rows`` on run 55, which is run 36 again) confirms the release table
+on its own tree: the data tag's inputs go from +35.8 ps at the nominal
+arrival to +47.2 ps at its +11.1 ps, each data macro's inputs gain 24 to
+40 ps, and the index tag's read goes from +18.2 to +73.5 ps.
+
+Run 63's table, with these columns, and one ``make signoff`` of both grades
+(about three hours) are what taking this tree into a release needs. Run 63
+was not signed off.
 
 Outcome
 -------

@@ -120,9 +120,9 @@ PATH_GROUPS_WORK ?= $(BUILD)/path_groups
 SRAM_WHATIF_WORK ?= $(BUILD)/sram_whatif
 SRAM_SLEW ?= 20
 SRAM_LOAD ?= 2
-TIMING_OWN_LINES := ^(path_groups|sram_whatif|timing_groups|FAIL)
+TIMING_OWN_LINES := ^(path_groups|sram_whatif|offset_rows|timing_groups|FAIL)
 
-.PHONY: path-groups path-groups-placed path-groups-bad sram-whatif
+.PHONY: path-groups path-groups-placed path-groups-bad sram-whatif offset-rows
 
 # Run a script in one corner's session on TIMING_LAYOUT: $(1) script, $(2) corner, $(3) report folder, $(4) log name,
 # $(5) further variables for the script
@@ -144,6 +144,13 @@ path-groups:
 # the same groups on the placed design, with ideal clocks
 path-groups-placed:
 	$(CHECK_MAKE) path-groups TIMING_LAYOUT=$(FLOW_WORK) PATH_GROUPS_WORK=$(BUILD)/path_groups_placed PATH_GROUPS_SETTINGS=PATH_GROUPS_STAGE=placed
+
+# each offset row's inputs and read side at SS, as built and with its pin at the nominal arrival
+OFFSET_ROWS_WORK ?= $(BUILD)/offset_rows
+offset-rows:
+	@mkdir -p $(OFFSET_ROWS_WORK) && rm -f $(OFFSET_ROWS_WORK)/offset_rows*
+	$(call timing_session,offset_rows,slow,$(OFFSET_ROWS_WORK),offset_rows,OFFSET_TABLE=$(abspath $(OFFSET_TABLE)))
+	@cat $(OFFSET_ROWS_WORK)/offset_rows.txt
 
 sram-whatif:
 	@mkdir -p $(SRAM_WHATIF_WORK) && rm -f $(SRAM_WHATIF_WORK)/sram_whatif* $(SRAM_WHATIF_WORK)/ratio*

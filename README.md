@@ -130,6 +130,7 @@ lists with the step that each one runs.
 | `make handoff` | GDS, abstract LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC by mode and corner and offset table in `build/handoff/` (`build/porrima_900/handoff/` with `LEVEL=porrima_900`) | about 5 minutes |
 | `make handoff-compare` | the two grades' abstracts against each other: size, pin names, layers and shapes | seconds |
 | `make path-groups`, `make sram-whatif` | setup and hold by path group, and the SRAM what-if, on the routed database | about 2 minutes |
+| `make offset-rows` | each offset row's inputs and read side at SS, as built and with its pin at the nominal arrival, on the routed database | about 1 minute |
 | `make path-groups-placed` | the same groups on the placed design, with ideal clocks | about 1 minute |
 | `make floorplan-picture` | the picture of a level's macros, placed cells and clock tree, from its final DEF | about 1 minute |
 | `make signoff` | both levels from a clean checkout to GDS and the hand-off, their sign-off side by side, the project's own checks and the hand-off checks | about 2 hours 45 minutes for both levels |
