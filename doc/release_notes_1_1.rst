@@ -170,7 +170,9 @@ Open and listed
   does not take. Seven more (layout runs 56 to 62) reached 272.2 ps with
   BUFx12f in the tree's inner stages and a non-default rule on every level,
   but with that tree the data macros' rows of the offset table no longer
-  serve their address paths, so it waits for a table derived again from it. The insertion limit holds (333.7 ps), and
+  serve their address paths, so it waits for a table derived again from it.
+  Layout run 63 derives one (273.8 ps nominal, 302.7 ps insertion); it has
+  not been signed off. The insertion limit holds (333.7 ps), and
   ``signoff/pending`` lists the aim with its figures.
 * The offset step estimates the clock tree before routing, and a delay cell
   that it adds lands 6 to 16 ps later once routed; the data tag lands about
