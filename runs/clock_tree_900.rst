@@ -307,8 +307,10 @@ arrival to +47.2 ps at its +11.1 ps, each data macro's inputs gain 24 to
 40 ps, and the index tag's read goes from +18.2 to +73.5 ps.
 
 Run 63's table, with these columns, and one ``make signoff`` of both grades
-(about three hours) are what taking this tree into a release needs. Run 63
-was not signed off.
+(about three hours) are what taking this tree into a release needs. On run
+63, ``signoff`` with its slack and electrical checks alone passed (36 and
+13 items), with +49.7 ps of setup and +6.6 ps of hold, against +35.4 and
++4.5 ps in the release's sign-off run 13. Its other checks were not run.
 
 Outcome
 -------

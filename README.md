@@ -52,7 +52,9 @@ best, with BUFx12f for the tree's inner stages and a non-default rule on
 every level (run 61), and none is in the release: that tree moves the
 data macros' address paths, so it needs an offset table of its own. Run 63
 derives one (273.8 ps nominal, 302.7 ps insertion, +45.6 ps of setup at SS
-and +7.4 ps of hold at FF in the flow's report), and awaits a `make signoff`. Its hold margin at FF is small, +4.5 ps in sign-off
+and +7.4 ps of hold at FF in the flow's report; sign-off's slack and
+electrical checks alone passed on it, with +49.7 ps of setup and +6.6 ps of
+hold), and awaits a whole `make signoff`. Its hold margin at FF is small, +4.5 ps in sign-off
 (+8.2 ps in the first release attempt), and its data tag offset is 7.8 ps
 from its row, within the offset check's 10 ps.
 
