@@ -80,6 +80,7 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 61     GDS               +33.7     0         +4.6 ps   0         0      9,575 cells, 9,193 macros
 62     GDS               +42.2     0         +6.4 ps   0         0      9,574 cells, 9,193 macros
 63     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
+64     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -149,6 +150,11 @@ report (setup at SS, hold at FF), the router's violations and the
 standard-cell area from the hold-buffer check. Run 62 has an empty offset
 table, and run 63 a table derived from run 62. None of them is in a
 release.
+
+Run 64 is the 900 MHz grade built with ``make final`` from commit
+``424d221``, which makes run 61's tree and run 63's table the grade's
+settings, in a folder of its own. Its final DEF, netlist, parasitics and
+GDS are run 63's, byte for byte (``runs/clock_tree_900.rst``).
 
 Records
 -------

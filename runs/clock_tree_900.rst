@@ -312,6 +312,31 @@ Run 63's table, with these columns, and one ``make signoff`` of both grades
 13 items), with +49.7 ps of setup and +6.6 ps of hold, against +35.4 and
 +4.5 ps in the release's sign-off run 13. Its other checks were not run.
 
+Taken into the grade (layout run 64)
+------------------------------------
+
+Commit ``424d221`` makes run 61's tree options and run 63's table the
+grade's own settings (``flow/porrima_900.mk`` and
+``signoff/offsets_900.csv``). Layout run 64, ``make LEVEL=porrima_900
+BUILD=build/trials/r64 final`` of that commit with nothing set on make's
+command line, gave run 63's final DEF, netlist, parasitics and GDS byte for
+byte. The project's checks on run 64 (``make check-clock-tree check-offsets
+check-vt-share check-hold-share clock-arrivals``) passed with run 63's
+figures: nominal arrival 273.8 ps, insertion 302.7 ps, skew 64.3 ps among
+flip-flops outside the schedule, every offset within 4.3 ps of its row,
+hold buffers 4.89% and SLVT 15.30%.
+
+The stronger tree moved ``core_clk`` more than ``cfg_clk``. At SS the
+``core_clk`` flip-flops arrive at 275.3 ps on average (264.7 to 302.7) and
+the ``cfg_clk`` flip-flops at 250.3 ps (238.4 to 260.1), 25.0 ps apart,
+against 9.6 ps in the release (300.0 and 290.4 ps, run 34). At FF they are
+180.8 and 158.7 ps. The earliest ``cfg_clk`` flip-flop sets the skew figure,
+which stays within its 80 ps limit, and the crossings keep +75.7 and
++204.0 ps of setup at SS and +35.7 and +53.5 ps of hold at FF (run 63,
+``make path-groups``), over the 25 ps that the tolerated ``cfg_clk`` skew
+needs. The ``cfg_clk`` tree was not balanced closer to ``core_clk`` than
+this.
+
 Outcome
 -------
 
