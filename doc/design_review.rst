@@ -294,10 +294,12 @@ Speed grade 900 MHz
 The plan of the 900 MHz grade, ``porrima_900``, was read against its locked
 limits and against the results of the 800 MHz grade. Its slack figures are
 estimates, those of the 800 MHz grade's layout run 19 less 139 ps, the
-difference of the two core periods. The status of each row is that of layout run 36 and
-sign-off run 13, of the release 1.1 ``make signoff`` (``runs/grade_900.rst``).
-Run 36's final DEF is run 34's, on which the path groups, the what-if and
-the project's checks were read.
+difference of the two core periods. The status of each row is that of layout run 66 and
+sign-off run 17, of the release 1.1 ``make signoff`` of commit ``424d221``
+(``runs/grade_900.rst``, ``runs/clock_tree_900.rst``). Run 66's final DEF,
+netlist, parasitics and GDS are those of runs 63 and 64; the path groups,
+the what-if and the offset rows were read on run 63, and the project's
+checks on run 66.
 LR11 was found on the 800 MHz grade's hand-off constraints
 and its fix applies to both grades.
 
@@ -326,12 +328,13 @@ and its fix applies to both grades.
        inputs of the address mux.
      - Clock-tree check (insertion, skew, offsets) on the routed database
        of the 900 MHz grade, path groups at SS and FF
-     - passes in part: synthesis at 1,111 ps met the tag address (+47.2 ps at
-       SS, +37.1 ps of hold at FF) with the tag macro 19 ps late and no
-       offset on merge entries; insertion 333.7 ps. The nominal arrival is
-       296.4 ps, not 250 ps, and is listed in ``signoff/pending``;
+     - passes in part: synthesis at 1,111 ps met the tag address (+54.6 ps at
+       SS, +31.6 ps of hold at FF) with the tag macro 24 ps late and no
+       offset on merge entries; insertion 302.7 ps. The nominal arrival is
+       273.8 ps with BUFx12f tree cells (296.4 ps in the first release
+       build), not 250 ps, and is listed in ``signoff/pending``;
        twenty-one tree runs on the grade's own netlist (layout runs 37 to
-       50 and 56 to 62) reached 272.2 ps at best, not released
+       50 and 56 to 62) reached 272.2 ps at best
    * - SG2
      - The plan's list of misses left out the lookup return into the data
        macro addresses, at -41 ps on D0 and -21, -15 and -8 ps on D1 to
@@ -343,9 +346,10 @@ and its fix applies to both grades.
        and the hold cost of each is counted.
      - Path groups by macro at SS and FF, offset table with the hold cost
        of each row
-     - passes: each data macro has its own row (+20, +35, +30, +30 ps), its
-       hold cost is counted, and hold into the data macros is +16.9 ps at
-       FF
+     - passes: each data macro has its own row (+32, +17, +8, +21 ps), its
+       inputs and read side are read with and without it on one database,
+       its hold cost is counted, and hold into the data macros is +25.1 ps
+       at FF
    * - SG3
      - Scaled by 900/800, the IR drop comes to about 2.97% on VDD and
        3.13% on VSS, over the limit on VSS. Wider M7 straps would change
@@ -355,7 +359,7 @@ and its fix applies to both grades.
        denser or wider on both rails.
      - Sign-off IR check with the scaled SRAM power, and the check of pins
        and outline against the 800 MHz grade's final layout
-     - passes: sign-off run 13 gives 1.77% on VDD and 1.47% on VSS with the M5 and M6 straps at 2.7 um; the frozen pins check passes, and ``make handoff-compare`` finds the M7 straps of both grades ending at the core edge (y = 221.409 um) since the grade's M6 straps start three tracks lower (runs 31 and 34); the first release attempt's VSS straps ended 0.108 um further north
+     - passes: sign-off run 17 gives 1.77% on VDD and 1.47% on VSS with the M5 and M6 straps at 2.7 um; the frozen pins check passes, and ``make handoff-compare`` finds the M7 straps of both grades ending at the core edge (y = 221.409 um) since the grade's M6 straps start three tracks lower (runs 31 and 34); the first release attempt's VSS straps ended 0.108 um further north
    * - SG4
      - The integration notes tolerate ``cfg_clk`` 25 ps either way from
        ``core_clk``, from +48.6 ps of cfg-to-core setup at 800 MHz. At
@@ -367,8 +371,9 @@ and its fix applies to both grades.
        and the ``cfg_clk`` tree comes down with the ``core_clk`` tree.
      - Path groups h.cfg_to_core and h.core_to_cfg at SS and FF, integration
        notes
-     - passes: +57.8 and +177.8 ps of setup at SS, +50.7 and +41.8 ps of
-       hold at FF (cfg to core, core to cfg)
+     - passes: +75.7 and +204.0 ps of setup at SS, +35.7 and +53.5 ps of
+       hold at FF (cfg to core, core to cfg); the ``cfg_clk`` flip-flops
+       arrive 25.0 ps before the ``core_clk`` ones on average at SS
    * - SG5
      - The outline is fixed. The 800 MHz grade started at 56.45% against the
        floorplan check's 56% within 1%. Synthesis at 1,111 ps and sizing can
@@ -393,4 +398,4 @@ and its fix applies to both grades.
        Setup and hold are read back at both corners, each with its own
        file.
      - ``make handoff-readback`` on both grades
-     - passes: read back on the release build at its own corner, hold at SS from the inputs is +49.6 ps (func) and +44.9 ps (shift) on the 800 MHz grade and +26.0 and +23.9 ps on the 900 MHz grade
+     - passes: read back on the release build at its own corner, hold at SS from the inputs is +49.6 ps (func) and +44.9 ps (shift) on the 800 MHz grade and +36.4 and +29.5 ps on the 900 MHz grade

@@ -390,7 +390,7 @@ The grade tolerates ``cfg_clk`` up to 25 ps later or earlier than
 serves both grades.
 
 The grade's worst hold slack at FF is smaller than the 800 MHz grade's:
-+4.5 ps in shift mode and +5.8 ps in functional mode in sign-off run 13.
++6.6 ps in shift mode and +7.2 ps in functional mode in sign-off run 17.
 Flat timing at a top level can read hold inside a block a few picoseconds
 worse than the block's own analysis, so a flat hold check of a chip with
 this grade may show misses inside the block that its sign-off does not. No
@@ -444,33 +444,37 @@ rail every 20 um over the block, and the same limit of 3% on each rail.
      - Value
    * - ``core_clk`` arrival at the flip-flops, SS
      - Insertion at most 350 ps
-     - 280.8 ps earliest, 300.0 ps mean, 322.6 ps latest
+     - 264.7 ps earliest, 275.3 ps mean, 302.7 ps latest
    * - ``core_clk`` arrival at the flip-flops, FF
      -
-     - 181.0 ps earliest, 192.5 ps mean, 209.2 ps latest
+     - 171.2 ps earliest, 180.8 ps mean, 204.8 ps latest
    * - ``cfg_clk`` arrival at the flip-flops, SS and FF
      - Balanced with ``core_clk``
-     - 290.4 ps mean at SS, 183.4 ps mean at FF
+     - 250.3 ps mean at SS (238.4 to 260.1 ps), 158.7 ps mean at FF
    * - Power in the workload run, at TT
      -
-     - 61.9 mW, 52.3 mW of it in the SRAMs, from VDD and returned through VSS (sign-off run 13, estimate)
+     - 62.3 mW, 52.3 mW of it in the SRAMs, from VDD and returned through VSS (sign-off run 17, estimate)
    * - Static IR drop
      - Within 3% on each rail
-     - 1.77% on VDD and 1.47% on VSS (sign-off run 13, estimate)
+     - 1.77% on VDD and 1.47% on VSS (sign-off run 17, estimate)
    * - Clock offsets
      - SRAM clock pins and merge-table flip-flops only, each within 120 ps
        of nominal
-     - Six SRAM clock pins, from -60 to +35 ps (Porrima-SGE clock offsets,
-       900 MHz grade), every pin within 7.8 ps of its row
+     - Six SRAM clock pins, from -60 to +32 ps (Porrima-SGE clock offsets,
+       900 MHz grade), every pin within 4.3 ps of its row
 
 The arrivals are measured by ``make LEVEL=porrima_900 clock-arrivals`` on
-layout run 34, whose final DEF layout run 36 repeats. The SRAM clock pins
-arrive from 241.0 ps to 333.7 ps at SS and from 154.5 ps to 216.8 ps at FF,
-with their offsets. The ``core_clk`` mean is 15.8 ps earlier than the
-800 MHz grade's at SS (300.0 against 315.8 ps) and 8.7 ps earlier at FF
-(192.5 against 201.2 ps). A chip clock tree balanced for one grade sees that
-much skew at the other grade's pins, so balance it for the grade that you
-place.
+layout run 64, whose final DEF layout runs 63 and 66 repeat. The SRAM clock
+pins arrive from 210.8 ps to 301.5 ps at SS and from 140.6 ps to 199.7 ps
+at FF, with their offsets. The ``core_clk`` mean is 40.5 ps earlier than
+the 800 MHz grade's at SS (275.3 against 315.8 ps) and 20.4 ps earlier at
+FF (180.8 against 201.2 ps). A chip clock tree balanced for one grade sees
+that much skew at the other grade's pins, so balance it for the grade that
+you place. Inside the 900 MHz grade the ``cfg_clk`` flip-flops arrive
+25.0 ps before the ``core_clk`` flip-flops on average at SS; its crossings
+keep at least +75.7 ps of setup at SS and +35.7 ps of hold at FF
+(layout run 63, ``make path-groups``), so ``cfg_clk`` up to 25 ps off
+``core_clk`` at the pins leaves them positive.
 
 Estimates and what was not checked
 ----------------------------------

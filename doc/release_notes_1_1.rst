@@ -1,23 +1,29 @@
 Porrima-SGE release 1.1
 =======================
 
-Release 1.1 of Porrima-SGE is commit ``5983cfe``. It adds the 900 MHz
+Release 1.1 of Porrima-SGE is commit ``424d221``. It adds the 900 MHz
 speed grade, ``porrima_900``, for controllers of DDR5-7200 channels, beside
 the 800 MHz grade of release 1.0, ``porrima``. Both grades are built from the
 same RTL into the same outline with the same pins, so either drops into one
 chip floorplan. Every figure and file below comes from one ``make signoff``
 of that commit, from a clean checkout placed beside the locked limits. That
-run built both levels (layout runs 35 and 36), ran their sign-off side by
-side (sign-off runs 12 and 13), then the project's own checks, the hand-off
+run built both levels (layout runs 65 and 66), ran their sign-off side by
+side (sign-off runs 16 and 17), then the project's own checks, the hand-off
 checks of each level, the comparison of the two abstracts and the
-four-state reset check, and ended with exit status 0 after 2 hours 43 minutes. The commits after the release
+four-state reset check, and ended with exit status 0 after 3 hours 5 minutes. The commits after the release
 commit change no input of the build. They add the records and documents
 that report the run, these notes among them.
 
-An earlier release commit, ``e8784cc``, signed off both levels too, but its
-900 MHz abstract's M7 VSS straps ended 0.108 um north of the 800 MHz
-grade's. That commit is not a release; the fix is described under The
-900 MHz grade.
+Two earlier commits were released as 1.1 and are replaced by this one.
+``5983cfe`` signed off both levels (sign-off runs 12 and 13, and again 14
+and 15 on a replaced machine), with the 900 MHz grade's first clock tree,
+whose nominal arrival was 296.4 ps at SS. ``424d221`` gives the 900 MHz
+grade a tree of BUFx12f cells (273.8 ps) and an offset table derived for
+it; the 800 MHz grade and every other file of the build are unchanged, and
+its hand-off files have the checksums that ``5983cfe`` gave. The first
+release commit, ``e8784cc``, signed off both levels too, but its 900 MHz
+abstract's M7 VSS straps ended 0.108 um north of the 800 MHz grade's. The
+fix is described under The 900 MHz grade.
 
 Contents
 --------
@@ -55,8 +61,8 @@ The 800 MHz grade
 -----------------
 
 The layout scripts changed only where a level sets a value, and each value
-left unset gives release 1.0's command. Layout run 35, the 800 MHz grade of the release run, gave release 1.0's
-final DEF, netlist and parasitics bit for bit, so its sign-off, run 12, judged
+left unset gives release 1.0's command. Layout run 65, the 800 MHz grade of the release run, gave release 1.0's
+final DEF, netlist and parasitics bit for bit, so its sign-off, run 16, judged
 the released layout again.
 
 ``make handoff`` writes the 800 MHz grade's files to ``build/handoff/``. The
@@ -107,16 +113,19 @@ against the 1,111 ps period, and the grade's layout settings
 (``flow/porrima_900.mk``) give it its own offset table, M5 and M6 straps at
 half the 800 MHz pitch, its M6 straps three tracks lower so that every one
 lies inside the core and the M7 supply straps end where the 800 MHz grade's
-do, and a non-default rule on the upper half of the clock tree. Its flow
-repairs the paths between ``core_clk`` and ``cfg_clk`` with 25 ps more
-uncertainty, for the tolerated ``cfg_clk`` skew. Its offset table is built
-in order, the index tag row first, and each late row is what its macro's
-buffer reaches without a delay cell. Layout run 36 met every timing, clock,
-offset and area target that the project measures itself, and sign-off run
-13 judged the rest (figures below). Its final DEF is that of layout run 34.
-The runs that led there are recorded in ``runs/grade_900.rst``.
+do, and a clock tree with BUFx12f cells for its root and inner stages and a
+non-default rule on every level. Its flow repairs the paths between
+``core_clk`` and ``cfg_clk`` with 25 ps more uncertainty, for the tolerated
+``cfg_clk`` skew. Its offset table is built in order, the index tag row
+first, and each late row balances its macro's inputs against its read side
+with what the macro's own buffer reaches without a delay cell. Layout run 66
+met every timing, clock, offset and area target that the project measures
+itself, and sign-off run 17 judged the rest (figures below). Its final DEF,
+netlist, parasitics and GDS are those of layout runs 63 and 64. The runs
+that led there are recorded in ``runs/grade_900.rst`` and
+``runs/clock_tree_900.rst``.
 
-Sign-off run 13: SIGNOFF PASS. Setup +35.4 ps (func SS) and +3,817 ps (shift), hold +4.5 ps (shift, FF; +5.8 ps in func), IR 1.77% on VDD and 1.47% on VSS and workload power 61.9 mW (estimates), DRC (0 violations, 71,923 markers in the rules that stock blocks break too) and LVS pass. Crossings +57.8 / +177.8 ps of setup and +50.7 / +41.8 ps of hold (path groups), insertion 333.7 ps and skew 43.4 ps at SS, nominal arrival 296.4 ps (aim about 250 ps, listed), six offsets from -60 to +35 ps within 7.8 ps of their rows, hold buffers 4.40% and SLVT 10.78%, all-hit latency 9 cycles and 2.000 cycles a line.
+Sign-off run 17: SIGNOFF PASS. Setup +49.7 ps (func SS) and +3,817 ps (shift), hold +6.6 ps (shift, FF; +7.2 ps in func), IR 1.77% on VDD and 1.47% on VSS and workload power 62.3 mW (estimates), DRC (0 violations, 67,774 markers in the rules that stock blocks break too) and LVS pass, pins and outline held to the 800 MHz final DEF. Crossings +75.7 / +204.0 ps of setup and +35.7 / +53.5 ps of hold (path groups), insertion 302.7 ps and skew 64.3 ps at SS, nominal arrival 273.8 ps (aim about 250 ps, listed), six offsets from -60 to +32 ps within 4.3 ps of their rows, hold buffers 4.89% and SLVT 15.30%, all-hit latency 9 cycles and 2.000 cycles a line. Against the tree of ``5983cfe`` (sign-off run 13), setup at SS gained 14.3 ps and hold at FF 2.1 ps.
 
 ``make LEVEL=porrima_900 handoff`` writes the 900 MHz grade's files to
 ``build/porrima_900/handoff/``, with the same names and the same cell,
@@ -131,55 +140,54 @@ and ``make handoff-compare`` passes.
    * - File
      - SHA-256
    * - ``porrima.gds``
-     - ``8e335f479ea07266f0d90ea97a67ad7475438f332d2870030fb8fe2792fbbd21``
+     - ``345be6941adc1f89af0d3f6ffa04a896798971cf3b8e18e587eaae715f98442f``
    * - ``porrima.lef``
      - ``f8f5fb3a87b77ee412aeefe8076f924e1a06c36b72d9bf2b5c0f3b82168fa7d8``
    * - ``porrima_func_slow.lib``
-     - ``ebba337dcf07cc02a18f24c811999207f5eb684991815783939a72b963751f84``
+     - ``7b45760533daa30fe96d534f619f16261cc1600264916d1c28301579ec0b7132``
    * - ``porrima_func_fast.lib``
-     - ``bd0a80d70be00823d17021d8db638a816925738cc35cc916f0e42a36aaaba6b6``
+     - ``e029b4158757f652f2e9d51079af929142d54d4bfaf5881a38b4761d9b8f35a4``
    * - ``porrima_shift_slow.lib``
-     - ``4de00b6adc1a52f9ca16daebe6c3ad09933d1a94365a59a0e0c958abd5f69c23``
+     - ``12f4fd924fcd708941c7877e756331e1e5965dee453f23f8d28440f16f4b9098``
    * - ``porrima_shift_fast.lib``
-     - ``ce8eca4a9461774ddb9d50c05da00c099690fd17bea19918b398e822053bde5f``
+     - ``6051ce84190638ce555453ede3741fc58f33943d1d90a303b0d5caefad765384``
    * - ``porrima_func_ss.sdc``
-     - ``61625747506673746b5258d1d2bcf4fd7e0fa3c2bcab2bffea256022e11ab7aa``
+     - ``66cfdad778a608c9ac9099bd59ce85047eba2c1e9113b03f37fd2cc902a1cfe9``
    * - ``porrima_func_ff.sdc``
-     - ``e8c9397795033bf3221297fe540fc0e441b061e72d77f18ffb477247eab463b2``
+     - ``cc57868b74523f0040be0a1f9bd9a168a5f9b412b760638d43cba285af0c56b1``
    * - ``porrima_shift_ss.sdc``
-     - ``347f9e30345f2968ec531d2c6364a3024cf7ed69a26a6c1c5c1698001fa86dfc``
+     - ``e4aaeb29f87aa1dfaa83ff8d2aa2561347dd097b48fe8b56d4fa6a93775417f6``
    * - ``porrima_shift_ff.sdc``
-     - ``61fcd60a690912bce41483a934f305465240f7e63d859fa77dacc3ebc58f99f8``
+     - ``14ccb13764e76dddaa44ef9f923975471b7d830af984881b4f751c528871a840``
    * - ``porrima.v``
-     - ``a701d4e25d992a8b558ba650586d982b1963b2adef0da87bb2e3235816fd7606``
+     - ``4081102954452dc05649e56e0b22d166e272894a39062670f83bb4a702f28b17``
    * - ``porrima.spef``
-     - ``5f1fac51ac99e977f3783ba2a31edd0e11a33529f7da716af5d7cc2c441dd7db``
+     - ``f49b5699685de4eb1fcdfec276c773a1a252fe65e62a54dd5148f54a20aaf49d``
    * - ``offsets_900.csv``
-     - ``3fa3035b294d8637fb82bffddd4bd1f1570a63335011129962047e7b24f8afe3``
+     - ``be915d38e7860c208f28dc857b0b51b598cd511f213beb24da3f4bd7b0370941``
 
 Open and listed
 ---------------
 
-* The 900 MHz grade's nominal ``core_clk`` arrival is 296.4 ps at SS, about
-  46 ps over the plan's aim of 250 ps. The first notes said that seven
+* The 900 MHz grade's nominal ``core_clk`` arrival is 273.8 ps at SS, about
+  24 ps over the plan's aim of 250 ps. The first notes said that seven
   tree changes had been tried on the grade's own netlist; they had run on
   the 800 MHz netlist, through a fault of the build folder variable
-  (``runs/grade_900.rst``). After the release run, fourteen tree runs on the
-  grade's own netlist (layout runs 37 to 50, ``runs/clock_tree_900.rst``)
-  reached 291.3 ps at best, with a stronger root buffer, which the release
-  does not take. Seven more (layout runs 56 to 62) reached 272.2 ps with
-  BUFx12f in the tree's inner stages and a non-default rule on every level,
-  but with that tree the data macros' rows of the offset table no longer
-  serve their address paths, so it waits for a table derived again from it.
-  Layout run 63 derives one (273.8 ps nominal, 302.7 ps insertion); it has
-  not been signed off. The insertion limit holds (333.7 ps), and
-  ``signoff/pending`` lists the aim with its figures.
+  (``runs/grade_900.rst``). Twenty-one tree runs on the grade's own netlist
+  followed (layout runs 37 to 50 and 56 to 62,
+  ``runs/clock_tree_900.rst``). The release takes the best kind, BUFx12f in
+  the tree's root and inner stages and a non-default rule on every level
+  (272.2 ps in run 61, 273.8 ps with the offset table derived for it),
+  against 296.4 ps in the tree of ``5983cfe``. The insertion limit holds
+  (302.7 ps), and ``signoff/pending`` lists the aim with its figures.
+* The stronger tree brought ``core_clk`` down more than ``cfg_clk``: at SS
+  the ``cfg_clk`` flip-flops arrive 25.0 ps before the ``core_clk`` ones on
+  average (9.6 ps in the tree of ``5983cfe``). The skew limit and the
+  crossings' 25 ps hold; the two trees were not balanced closer.
 * The offset step estimates the clock tree before routing, and a delay cell
-  that it adds lands 6 to 16 ps later once routed; the data tag lands about
-  10 ps earlier than estimated. The data macros of the 900 MHz grade are
-  therefore scheduled at what their own buffers reach without a delay cell
-  (+20 to +35 ps). The data tag's pin lands 7.8 ps before its row (+19 ps),
-  within the offset check's 10 ps but with the least margin of the six.
+  that it adds lands 6 to 16 ps later once routed. The 900 MHz grade's rows
+  are therefore each what its macro's own buffer reaches without a delay
+  cell; every pin lands within 4.3 ps of its row.
 * Each change to the 900 MHz grade's grid moved its placement and clock
   tree, so its offset table fits this layout and must be set again if the
   grid or placement changes (runs 31 to 34).
@@ -195,7 +203,8 @@ Open and listed
 * The kit's sequential Liberty stops ``scan_clk`` at every clock gate in
   OpenSTA once ``scan_en`` is held at 1. The read-back uses copies without
   that condition, as the sign-off does.
-* Hold at FF on the 900 MHz grade is thin. Sign-off run 13 gives +4.5 ps (shift) and +5.8 ps (func) at FF, against +8.2 ps in sign-off run 11; the memory inputs have +1.9 ps in the project's path groups; and the SDC read back gives +6.6 ps at FF and +26.0 ps at SS on the inputs, against +44.9 ps at SS in the first release attempt. A chip top that times the block flat may read hold inside it a few picoseconds worse.
+* Hold at FF on the 900 MHz grade is the thinnest of the two grades: sign-off run 17 gives +6.6 ps (shift) and +7.2 ps (func) at FF, against +7.6 ps on the 800 MHz grade, and the SDC read back gives +8.5 ps at FF and +23.4 ps at SS. A chip top that times the block flat may read hold inside it a few picoseconds worse.
+* Sign-off's routing check notes that nets with a non-default rule are held to the LEF's spacing, not to the rule's. The 900 MHz grade's clock tree carries the rule on every level, so its wider clock spacing is the router's and not checked by sign-off.
 * The DRC deck runs on 69 of the die's 345 windows in each sign-off run, so most of either layout is not checked by it.
 
 Estimates

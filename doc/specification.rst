@@ -1141,30 +1141,35 @@ limits of Other targets bound the growth.
 As built
 ~~~~~~~~
 
-Layout run 36, the grade's build in the release 1.1 sign-off (its final
-DEF is layout run 34's), closed differently from the plan. Synthesis against the 1,111 ps period built the
-window-table crossing, the index adder and the merge-table paths with fewer
-levels, and no group missed setup after the first route (+31.8 ps at SS in
-layout run 22). The means that the grade needed were the hold of the core to
-cfg crossing, a small clock schedule and the grid.
+Layout run 66, the grade's build in the release 1.1 sign-off (its final
+DEF, netlist, parasitics and GDS are layout run 63's), closed differently
+from the plan. Synthesis against the 1,111 ps period built the window-table
+crossing, the index adder and the merge-table paths with fewer levels, and
+no group missed setup after the first route (+31.8 ps at SS in layout run
+22). The means that the grade needed were the hold of the core to cfg
+crossing, a small clock schedule, a stronger clock tree and the grid.
 
-* The tree was not shortened. The nominal arrival is 296.4 ps, about 46 ps
-  over the aim. Twenty-one tree runs on the grade's own netlist (gate copies,
-  the tree builder's settings, the root buffer, stronger tree cells) reached
-  272.2 ps at best, in a tree that the release does not take;
+* The tree was shortened from 296.4 ps of nominal arrival (layout run 34)
+  to 273.8 ps, with BUFx12f for its root and inner stages and a
+  non-default rule on every level, about 24 ps over the aim. Twenty-one
+  tree runs on the grade's own netlist (gate copies, the tree builder's
+  settings, the root buffer, stronger tree cells) reached 272.2 ps at best;
   the distance from the corner clock pin and the 10,672 flip-flops behind
   211 clock gates hold it there (Porrima-SGE runs, Clock tree of the
-  900 MHz grade on its own netlist). The late offsets are
-  therefore small (+19 ps on the data tag macro, +20 to +35 ps on the data
-  macros), and the latest sink arrives at 333.7 ps, under the 350 ps limit.
+  900 MHz grade on its own netlist). The late offsets are small (+24 ps on
+  the data tag macro, +8 to +32 ps on the data macros, each balancing its
+  macro's inputs against its read side), and the latest sink arrives at
+  302.7 ps, under the 350 ps limit.
 * The index tag macro is clocked 60 ps early, as in the 800 MHz grade. No
   merge entry carries an offset.
 * The crossings are repaired with 25 ps more uncertainty in the flow, and
-  keep at least +41.8 ps of hold at FF and +57.8 ps of setup at SS.
+  keep at least +35.7 ps of hold at FF and +75.7 ps of setup at SS. The
+  ``cfg_clk`` flip-flops arrive 25.0 ps before the ``core_clk`` flip-flops
+  on average at SS, within the skew limit.
 * The M5 and M6 straps are at 2.7 um, half the 800 MHz pitch, on both
   rails, with the M6 straps 0.192 um lower than the 800 MHz grade's so that
   each lies inside the core, and the M7 straps are unchanged.
-* The SLVT share is 10.78% of cells and the hold buffers take 4.40% of
+* The SLVT share is 15.30% of cells and the hold buffers take 4.89% of
   standard-cell area. The starting utilization is 56.42%.
 
 The runs are recorded in ``runs/grade_900.rst``, and the offsets in the

@@ -81,6 +81,8 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 62     GDS               +42.2     0         +6.4 ps   0         0      9,574 cells, 9,193 macros
 63     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
 64     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
+65     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+66     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -155,6 +157,13 @@ Run 64 is the 900 MHz grade built with ``make final`` from commit
 ``424d221``, which makes run 61's tree and run 63's table the grade's
 settings, in a folder of its own. Its final DEF, netlist, parasitics and
 GDS are run 63's, byte for byte (``runs/clock_tree_900.rst``).
+
+Runs 65 (800 MHz) and 66 (900 MHz) are ``make signoff`` of the release 1.1
+commit ``424d221``, from a clean checkout beside the locked limits with an
+empty build folder. Run 65's final DEF, netlist and parasitics are release
+1.0's, and its hand-off files have the release's checksums; run 66's final
+DEF, netlist, parasitics and GDS are runs 63's and 64's. Sign-off runs 16
+and 17 judged them (``signoff.rst``).
 
 Records
 -------

@@ -212,10 +212,11 @@ What they showed:
   cause; those paths were not read one by one. The rows would no longer
   serve the paths that the table gives for them.
 
-Run 61's tree is not taken into the release. It leaves the aim missed by
-22 ps, and it needs the grade's offset table derived again from the new
+Run 61's tree alone was not enough for a release. It leaves the aim missed
+by 22 ps, and it needs the grade's offset table derived again from the new
 tree (the data macros' rows above all), then the hold, the sign-off of the
-grade and its hand-off. Run 63 below derives that table.
+grade and its hand-off. Run 63 below derives that table, and commit
+``424d221`` takes both into the grade.
 
 A schedule for the stronger tree (layout run 63)
 ------------------------------------------------
@@ -337,6 +338,12 @@ which stays within its 80 ps limit, and the crossings keep +75.7 and
 needs. The ``cfg_clk`` tree was not balanced closer to ``core_clk`` than
 this.
 
+The release 1.1 ``make signoff`` of that commit built the grade again as
+layout run 66, with run 63's final DEF, netlist, parasitics and GDS, and
+sign-off run 17 ended in SIGNOFF PASS porrima_900: setup +49.7 ps at SS and
+hold +6.6 ps at FF, against +35.4 and +4.5 ps with the first tree (sign-off
+run 13), with IR, power, DRC and LVS as before (``signoff.rst``).
+
 Outcome
 -------
 
@@ -352,12 +359,12 @@ on the trees of runs 55 and 61), and as many or more however the gates are
 arranged (runs 39 and 40). With BUFx12f those stages and the
 gate take 18 to 50 ps each. No option of the tree builder removed a level.
 
-Run 50's root is not taken into the release either. Its 5.1 ps close
+Run 50's root is not taken into the release. Its 5.1 ps close
 little of the gap, and a gain at the tree step is no gain until routed (the
 step from the tree's estimate to the routed figure varied from 27.6 to
-42.1 ps). ``signoff/pending`` keeps the aim, with the release's 296.4 ps and
-this record's best, 272.2 ps. The insertion limit holds (333.7 ps in the
-release).
+42.1 ps). ``signoff/pending`` keeps the aim, with the released 273.8 ps (runs 63,
+64 and 66) and this record's best, 272.2 ps. The insertion limit holds
+(302.7 ps in the release).
 
 What would move the floor further, and was not tried here: a clock pin nearer
 the die's centre, which the pins frozen against the 800 MHz grade rule out.

@@ -7,7 +7,10 @@ release 1.0 RTL into the 800 MHz outline, with every pin placed where the
 Run 22 is the first placement and route with the release's layout scripts.
 Each later run added what the run before it showed was missing; runs 29
 and 30 are the first release attempt, runs 31 to 34 fix its supply pins,
-and runs 35 and 36 are the release run.
+and runs 35 and 36 are the release run of commit ``5983cfe``. The grade's
+clock tree and offset table were later replaced by those of layout runs 61
+and 63 (``clock_tree_900.rst``), which the release run of commit
+``424d221`` (runs 65 and 66) built.
 Figures are at SS for setup and at FF for hold, with the grade's own
 constraints (``CORE_PERIOD`` = 1111).
 

@@ -432,3 +432,43 @@ The check catches a fast view that carries the slow delays. It would not
 catch a view whose delays are only partly slow, as long as each extreme
 stays below the slow view's; it has no bound of its own for the ratio
 between the corners.
+
+Release 1.1 hand-offs (layout runs 65 and 66)
+---------------------------------------------
+
+``make signoff`` of commit ``424d221`` wrote both grades' hand-offs from
+layout runs 65 (800 MHz) and 66 (900 MHz) and ran ``make handoff-check``,
+``make handoff-readback`` and ``make handoff-compare`` on them. Every check
+passed. The 800 MHz files have the SHA-256 sums of release 1.0 and of the
+earlier release commit, and the 900 MHz files, from the grade's tree of
+BUFx12f cells, have the sums that the release 1.1 notes list. The 900 MHz
+abstract is byte for byte the 800 MHz grade's.
+
+The SS files' arrivals stand later than the FF files' by core_clk -max
++113.7 and -min +98.8 ps on the 800 MHz grade, and by +93.6 and +79.5 ps on
+the 900 MHz grade, whose tree is shorter. The fast views' clock-to-output
+stands at 0.50 to 0.73 of the slow views' on the 800 MHz grade and at 0.49
+to 0.76 on the 900 MHz grade.
+
+Read back at each corner with its own file, slack in ps, worst of all
+paths and worst from the inputs:
+
+=====  ======  =====  ============  ============  ============  ============
+Mode   Corner  Check  800 MHz, all  800 MHz,      900 MHz, all  900 MHz,
+                                    from inputs                 from inputs
+=====  ======  =====  ============  ============  ============  ============
+func   SS      setup  +49.0         +150.5        +45.6         +111.4
+func   SS      hold   +29.4         +49.6         +23.4         +36.4
+func   FF      setup  +274.7        +274.7        +227.5        +227.5
+func   FF      hold   +9.4          +15.6         +8.5          +10.9
+shift  SS      setup  +3818.7       +3818.7       +3816.5       +3816.5
+shift  SS      hold   +29.4         +44.9         +23.4         +29.5
+shift  FF      setup  +3874.7       +3874.7       +3872.5       +3872.5
+shift  FF      hold   +9.4          +14.0         +7.7          +7.7
+=====  ======  =====  ============  ============  ============  ============
+
+The 800 MHz figures are those of the release database above. Sign-off of
+the same layouts gives +52.7 and +49.7 ps of setup at SS and +7.6 and
++6.6 ps of hold at FF (sign-off runs 16 and 17); the read-back takes its
+clock arrivals from the measuring sessions and its budgets from the
+hand-off files, so it is not sign-off's figure.

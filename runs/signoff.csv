@@ -26,16 +26,16 @@ porrima_900,bench_hit_cycles_per_line,2
 porrima_900,bench_hit_latency_cycles,9
 porrima_900,bench_repeat_cycles_per_line,2
 porrima_900,bench_sliding_cycles_per_line,2
-porrima_900,cell_area_um2,9343.86
+porrima_900,cell_area_um2,9411.35
 porrima_900,core_area_um2,31728.4
 porrima_900,die_area_um2,33319.4
 porrima_900,excepted_endpoints,4
 porrima_900,exceptions,9
-porrima_900,hold_slack_ns,0.004535
+porrima_900,hold_slack_ns,0.0066
 porrima_900,max_delays_ns,3.333
 porrima_900,period_ns,1.111
-porrima_900,power_mw,61.8733
-porrima_900,setup_slack_ns,0.035359
+porrima_900,power_mw,62.3115
+porrima_900,setup_slack_ns,0.049678
 porrima_900,synth_cells,46559
 porrima_900,timed_endpoints,46680
-porrima_900,wire_length_um,818686
+porrima_900,wire_length_um,839264

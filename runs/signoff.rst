@@ -2,10 +2,12 @@ Sign-off runs
 =============
 
 The whole sign-off (``make signoff-run``, every check of ``signoff`` in modes
-``func`` and ``shift`` at SS, TT and FF) has run five times. Sign-off run 5,
-on layout run 21 of release 1.0, ended in SIGNOFF PASS within one
-``make signoff`` from a clean checkout, and its figures are in
-``runs/signoff.csv``, which ``signoff --record`` wrote. Run 3 passed as well,
+``func`` and ``shift`` at SS, TT and FF) has run seventeen times, each
+given below. Sign-off runs 16 (800 MHz) and 17 (900 MHz), of the release
+1.1 ``make signoff`` of commit ``424d221``, ended in SIGNOFF PASS, and
+their figures are in ``runs/signoff.csv``, which ``signoff --record``
+wrote. Sign-off run 5, on layout run 21 of release 1.0, ended in SIGNOFF
+PASS within one ``make signoff`` from a clean checkout. Run 3 passed as well,
 on layout run 9. Runs 1 and 2 passed every check that finished, but were
 stopped while the timing audit behind the checks ``sdc``, ``constrained``,
 ``exceptions`` and ``clocks`` was still running, and run 4 was stopped on a
@@ -358,3 +360,43 @@ gave the release figures again (insertion 344.3 / 333.7 ps, skew 56.7 /
 8.70 / 10.78%, 16 chains shifted), the hand-off constraints read back with
 the release run's figures, and every hand-off file of both grades has the
 SHA-256 sum that the release 1.1 notes list.
+
+Sign-off runs 16 and 17, release 1.1
+------------------------------------
+
+``make signoff`` of commit ``424d221``, which gives the 900 MHz grade its
+tree of BUFx12f cells and the offset table derived for it
+(``clock_tree_900.rst``), ran from a clean checkout beside the locked
+limits with an empty build folder. It built layout runs 65 (800 MHz) and 66
+(900 MHz), wrote both hand-offs, ran sign-off runs 16 (``porrima``) and 17
+(``porrima_900``) side by side, then the project's checks, the hand-off
+checks, the comparison of the abstracts and the four-state reset check,
+and ended with exit status 0 after 3 hours 5 minutes. A CI run of the same
+commit passed beside its first layout builds, in 14 minutes.
+
+Run 17 judged the 900 MHz grade on layout run 66, whose final DEF, netlist,
+parasitics and GDS are layout run 63's, and ended in SIGNOFF PASS
+porrima_900 (29 passed). Setup +49.7 ps (func SS, from
+``u_index.lookup_index_line[0]`` to ``u_index.request_line[39]``), +3,817
+ps (shift); hold +6.6 ps (shift, FF, from ``mem_resp_data[221]``; +7.2 ps
+in func); IR 1.77% on VDD and 1.47% on VSS; coverage 100% of 483 lines and
+261 branches; mutants 29 of 30 and 20 of 20; power 62.3 mW, 52.3 mW of it
+in the SRAMs; DRC (69 of 345 windows, 0 violations, 67,774 markers in stock
+rules) and LVS pass; frozen pins and outline pass against the 800 MHz final
+DEF. Its routing check notes that nets with a non-default rule were held to
+the LEF's spacing, not to the rule's; this grade's tree has the rule on
+every level. Against sign-off run 13 (the tree of ``5983cfe``), setup gained
+14.3 ps and hold 2.1 ps.
+
+Run 16 judged the 800 MHz grade on layout run 65, whose final DEF, netlist
+and parasitics are release 1.0's, and ended in SIGNOFF PASS porrima (28
+passed), with setup +52.7 ps, hold +7.6 ps, IR 2.64% and 2.78%, 54.9 mW and
+47,600 DRC markers in stock rules, as in release 1.0.
+``runs/signoff.csv``, which ``--record`` wrote again, differs from that of
+runs 12 to 15 only in the 900 MHz grade's rows for cell area, hold, power,
+setup and wire length.
+
+The project's checks gave 344.3 / 302.7 ps of insertion, 56.7 / 64.3 ps of
+skew, nominal arrival 315.7 / 273.8 ps, largest offset 60.1 / 63.0 ps,
+hold buffers 4.20 / 4.89%, SLVT 8.70 / 15.30% and 16 chains shifted on each
+grade (800 / 900 MHz). The hand-off figures are in ``handoff_views.rst``.
