@@ -126,7 +126,7 @@ lists with the step that each one runs.
 | `make offset-rows` | each offset row's inputs and read side at SS, as built and with its pin at the nominal arrival, on the routed database | about 1 minute |
 | `make path-groups-placed` | the same groups on the placed design, with ideal clocks | about 1 minute |
 | `make floorplan-picture` | the picture of a level's macros, placed cells and clock tree, from its final DEF | about 1 minute |
-| `make signoff` | both levels from a clean checkout to GDS and the hand-off, their sign-off side by side, the project's own checks and the hand-off checks | about 2 hours 45 minutes for both levels |
+| `make signoff` | both levels from a clean checkout to GDS and the hand-off, their sign-off side by side, the project's own checks and the hand-off checks | about 3 hours for both levels |
 
 `make ci` runs the sign-off's lock, design, bench, coverage and mutant checks,
 then, for each level, the flow through global placement (which fails on an unconstrained endpoint, a
