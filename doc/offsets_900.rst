@@ -109,7 +109,7 @@ with that load in place.
      - +93.6
      - 3 buffers, 0.31 um2
 
-Each late row gives its macro's inputs 9 to 30 ps and takes 9 to 28 ps from
+Each late row gives its macro's inputs 9 to 30 ps and takes 8 to 28 ps from
 its read side, and the index tag row gives its read 63 ps. The index tag's
 inputs do not move (+162.2 ps either way); their worst path was not read,
 and may start at that macro itself. Data macros 2 and 3 had the most on

@@ -294,7 +294,7 @@ data macro 2    +8.7      +86.6 / +95.3              +118.6 / +110.1
 data macro 3    +20.4     +88.9 / +110.6             +115.7 / +95.4
 ==============  ========  =========================  =========================
 
-Each late row gives its macro's inputs 9 to 30 ps and takes 9 to 28 ps from
+Each late row gives its macro's inputs 9 to 30 ps and takes 8 to 28 ps from
 its read side, and the index tag row gives its read 63 ps. The index tag's
 inputs do not move; their worst path was not read, and may start at that
 macro itself. At the nominal arrival, the index tag's read (+28.0 ps) and
