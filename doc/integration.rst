@@ -219,8 +219,10 @@ Port timing
 -----------
 
 The budgets below count from the mean clock arrival at the block's
-registers. Minimum delays are 0. Every port is registered at the pin, and
-those registers carry no scheduled offset. The hand-off SDC files give the
+registers. Minimum delays are 0. Every port is registered at the pin,
+except ``cfg_awready`` and ``cfg_wready``, which follow ``cfg_awvalid`` and
+``cfg_wvalid`` in the same cycle, and those registers carry no scheduled
+offset. The hand-off SDC files give the
 same budgets as numbers against the clock pins, each with the clock arrivals
 of the routed database at its own corner.
 

@@ -277,9 +277,9 @@ Every interface follows the same valid/ready rules.
   input in the same cycle. ``host_resp_valid``, ``mem_req_valid`` and
   their payloads are driven from registers, with the valid outputs also
   gated by reset.
-* The block may hold ``host_req_ready`` low for any number of cycles, for
-  example while its 16-entry request queue is full. You must not rely on a
-  particular queue depth.
+* The block holds ``host_req_ready`` low only while its request queue is
+  full, and during a core reset and the reset walk after it. You must not
+  rely on a particular queue depth.
 * ``mem_resp_ready`` is high at all times except during a core reset and
   the reset walk that follows it. Outside these times memory data is always accepted.
 * No port accepts a transfer while the logic behind it is in reset (see
@@ -431,12 +431,14 @@ Bus rules
   to the same register are accepted at the same cfg edge, the read returns
   the value held before the write.
 * A write takes effect at the cfg edge at which it is accepted. A read
-  returns the register value at the cfg edge at which its address is
-  accepted.
+  returns the values held just before the cfg edge at which its address is
+  accepted, so a write or flush request accepted at that same edge is not
+  yet seen. STATUS and WALKS show the core domain's state in the core cycle
+  before that edge.
 * Byte strobes apply to every writable register. A byte whose strobe is 0
   keeps its stored value. COMMAND bit 0 takes effect only when
-  ``cfg_wstrb[0]`` is 1. A write with all strobes 0 is answered OKAY and
-  changes nothing.
+  ``cfg_wstrb[0]`` is 1. A write with all strobes 0 to a window register or
+  COMMAND is answered OKAY and changes nothing.
 
 The slave answers SLVERR (2'b10) in these cases, and OKAY (2'b00) in every
 other case.
@@ -462,7 +464,8 @@ The request's line is host_req_addr[45:6]. Window w matches when its ENABLE
 bit is 1 and ((line - start) mod 2^40) < LENGTH. When several enabled
 windows match, the lowest-numbered one serves the request. The window
 compare and the copy of the descriptor that the request uses are taken from
-one state of the window table, at one core edge.
+one state of the window table, at one core edge. Requests reach the window
+compare one at a time, in request order.
 
 Dense line and index line
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,9 +551,10 @@ breaks this contract and its outcome is undefined. The host fabric and the
 memory controller share ``core_rst_n`` with the block, so no memory
 response may cross a core reset.
 
-When an index read and a data read wait at the same time, the memory port
-alternates between them. Apart from that, the order of memory reads is
-free.
+The memory port holds up to two reads, the one presented and one behind
+it. When an index read and a data read wait to enter at the same time, they
+enter in turn, so a waiting index read follows at most the two data reads
+already held. Apart from that, the order of memory reads is free.
 
 Performance
 -----------
@@ -558,9 +562,10 @@ Performance
 The latency of a request is counted from the core edge at which its
 request transfer takes place (cycle 0) to the core edge after which
 ``host_resp_valid`` first presents its response. A request whose index line
-and data lines are all in the buffers has a latency of at most 16 cycles
-when nothing else contends for the pipeline and ``host_resp_ready`` is
-high. The plan gives 10.
+and data lines are all in the buffers has a latency of 7 + n cycles, where
+n is the number of memory lines that hold its elements, when nothing else
+contends for the pipeline and ``host_resp_ready`` is high. That is 9 cycles
+for two lines, and at most 16 for n up to 9.
 
 With requests offered back to back and ``host_resp_ready`` held high, the
 block returns one dense line every max(ceil(E / LANES), n) cycles on
@@ -632,7 +637,9 @@ transaction in progress on the control port completes normally.
 
 A flush request that has not yet been served when the core reset begins,
 or that arrives during the core reset, is served by the reset walk. It
-causes no further walk, and FLUSH_BUSY stays 1 until the reset walk ends.
+causes no further walk, and FLUSH_BUSY reads 1 during the reset walk. A
+flush request accepted at a cfg edge up to core edge j is served by the
+reset walk, and a later one by a walk after it.
 While the core domain is in reset and before its walk starts, STATUS reads
 0, apart from the cfg cycle after a flush request is accepted, and WALKS
 reads 0.
@@ -685,7 +692,9 @@ memory reads have returned, and then walks both tag macros for 256 cycles.
 The held requests then pass again. Host requests are still accepted into
 the queue while it has room, and responses keep their order.
 
-To wait for a flush, poll STATUS until FLUSH_BUSY reads 0. A flush
+To wait for a flush, poll STATUS until FLUSH_BUSY reads 0. With nothing in
+flight, FLUSH_BUSY reads 0 from the 130th cfg edge after the flush request
+is accepted. A flush
 requested while a walk runs is served by another walk after it, so WALKS can
 change before your flush is served. A core reset in the meantime serves the
 flush with its reset walk.

@@ -228,8 +228,11 @@ buffer, crossbar, assembly slots, response register).
        data read outstanding and the response register empty.
 
 The memory port drives ``mem_req_*`` from an output register and captures
-``mem_resp_*`` in an input register before routing the data by tag bit 7. It
-alternates between index and data reads when both wait.
+``mem_resp_*`` in an input register before routing the data by tag bit 7. The
+memory port holds up to two reads, the one presented and one behind it. When
+an index read and a data read wait to enter at the same time, they enter in
+turn, so a waiting index read follows at most the two data reads already
+held.
 
 Merge table
 -----------
@@ -795,6 +798,13 @@ Timing budgets
      - 1,000 ps
      - 1,340 ps
      - 1,440 ps
+   * - ``cfg_awvalid``, ``cfg_wvalid`` to ``cfg_awready``, ``cfg_wready``
+     - cfg_clk
+     - 1,100 ps
+     - 1,000 ps
+     - 340 ps from input pin to output pin: the period less both port delays
+       and the setup uncertainty
+     - the same path
    * - ``scan_in``, ``scan_out``
      - scan_clk
      - 3,000 ps
@@ -808,7 +818,8 @@ delays count from the mean clock arrival at the block's registers, so
 insertion delay neither adds to nor takes from these budgets. Every input
 is driven by ``BUFx4_ASAP7_75t_R``. Outputs carry 3 fF, and memory outputs
 10 fF, because the memory controller sits across the channel. Every port is
-registered at the pin.
+registered at the pin, except ``cfg_awready`` and ``cfg_wready``, which
+follow ``cfg_awvalid`` and ``cfg_wvalid`` in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -855,7 +866,8 @@ Other targets
    * - Outline
      - Rectangle 1 wide by 1.5 tall, fixed at RTL freeze
    * - All-hit latency
-     - At most 16 core cycles (plan 10)
+     - At most 16 core cycles for elements in up to nine lines (7 + n for n
+       lines)
    * - All-hit rate, 4-byte elements in two lines
      - One line every two cycles
 
@@ -996,6 +1008,13 @@ budget and the setup uncertainty.
      - 888.8
      - 889
      - 1,273
+   * - ``cfg_awvalid``, ``cfg_wvalid`` to ``cfg_awready``, ``cfg_wready``
+     - cfg_clk
+     - 44% in, 40% out
+     - 1,100 in, 1,000 out
+     - 977.68 in, 888.8 out
+     - 978 in, 889 out
+     - 295, the period less both budgets and the setup uncertainty
 
 In functional mode the idle scan ports carry half a core period, 556 ps
 (625 ps at 800 MHz). In shift mode every port keeps 3,000 ps against
