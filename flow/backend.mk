@@ -14,11 +14,12 @@ LAYOUT_SCRIPTS = flow/layout.mk $(FLOW_SCRIPTS)
 
 .PHONY: cts route final handoff handoff-check handoff-check-bad handoff-compare handoff-readback routed-report routed-picture floorplan-picture
 
-# Run a layout stage when the content of its inputs has changed since its last good run, or its result is missing.
-# $(1) stage, $(2) inputs, $(3) result, $(4) command, with its output in the stage's log
+# Run a layout stage when the content of its inputs (files, the layout settings and the command, as in flow/flow.mk)
+# has changed since its last good run, or its result is missing.
+# $(1) stage, $(2) input files, $(3) result, $(4) command, with its output in the stage's log
 define layout_stage
 	@mkdir -p $(LAYOUT_STAMPS) $(LAYOUT_LOGS)
-	@sha256sum $(2) | sha256sum | cut -c1-64 > $(LAYOUT_STAMPS)/$(1).want
+	@$(call stage_digest,$(2),$(LAYOUT_SETTINGS),$(4),$(LAYOUT_STAMPS)/$(1).want) || { echo "$(1): an input is missing"; exit 1; }
 	@if [ -f $(3) ] && cmp -s $(LAYOUT_STAMPS)/$(1).want $(LAYOUT_STAMPS)/$(1).done; then \
 	    echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
@@ -34,7 +35,7 @@ endef
 # detailed placement and clock tree, from a copy of the placed design
 cts: place
 	$(call layout_stage,cts,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	    flow/cts.tcl flow/post_cts.tcl flow/offsets.tcl $(OFFSET_TABLE) $(LAYOUT_SCRIPTS),$(LAYOUT_RESULTS)/4_cts.odb, \
+	    $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/1_synth.sdc flow/cts.tcl flow/post_cts.tcl flow/offsets.tcl $(OFFSET_TABLE) $(LAYOUT_SCRIPTS),$(LAYOUT_RESULTS)/4_cts.odb, \
 	    mkdir -p $(LAYOUT_RESULTS) && \
 	    cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/1_synth.sdc \
 	        $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_3_place_gp.odb $(LAYOUT_RESULTS)/ && \
@@ -47,7 +48,7 @@ route: cts
 
 # final database, DEF, parasitics and GDS
 final: route
-	$(call layout_stage,final,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/gds_without_time.py $(LAYOUT_SCRIPTS),$(FINAL_GDS), \
+	$(call layout_stage,final,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/gds_without_time.py flow/report_routed.tcl $(LAYOUT_SCRIPTS),$(FINAL_GDS), \
 	    $(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	    $(LAYOUT_MAKE) do-gds && \
 	    python3 flow/gds_without_time.py $(FINAL_GDS) && \
@@ -59,8 +60,8 @@ final: route
 # scan_clk, and the functional views hold scan_clk at 0 and so carry no arc to it.
 HANDOFF_WORK := $(LAYOUT_WORK)/handoff
 FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
-HANDOFF_INPUTS = $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) flow/views.tcl constraints/porrima_func.sdc constraints/porrima_shift.sdc \
-    /opt/signoff/sdc.tcl scripts/handoff_constraints.sh scripts/clock_arrival.tcl scripts/corner_views.tcl scripts/write_handoff_sdc.tcl \
+HANDOFF_INPUTS = $(FINAL_GDS) $(FINAL_DEF) $(FINAL_SPEF) $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.v \
+    flow/views.tcl constraints/porrima_func.sdc constraints/porrima_shift.sdc scripts/handoff_constraints.sh scripts/clock_arrival.tcl scripts/corner_views.tcl scripts/write_handoff_sdc.tcl \
     $(OFFSET_TABLE) $(OFFSET_DOC) $(LAYOUT_SCRIPTS)
 HANDOFF_VIEWS = porrima_func_slow.lib porrima_func_fast.lib porrima_shift_slow.lib porrima_shift_fast.lib porrima.lef
 

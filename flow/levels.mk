@@ -2,6 +2,9 @@
 
 # Both levels build the same RTL into the same outline. The 900 MHz grade takes its pins from the
 # 800 MHz grade's placement, so that either drops into one chip floorplan.
+# A stage takes these values as inputs, not this file: a setting added here that reaches a stage's commands
+# through the environment is also named in LAYOUT_SETTINGS in flow/flow.mk (and in SYNTH_SETTINGS if synthesis
+# reads it).
 ifeq ($(LEVEL),porrima)
 BUILD := build
 export CORE_PERIOD := 1250
