@@ -140,7 +140,21 @@ The floorplan check holds the 800 MHz grade's starting utilization to 56%
 and reports the 900 MHz grade's, whose outline is the 800 MHz grade's.
 
 `build/` holds every result and is never committed. Each stage is redone when
-the content of its inputs changes.
+the content of its inputs changes. A stage's inputs are the files that its
+commands read, the level's settings that reach them (the core period and
+crossing margin among them), the commands themselves as make expands them,
+and, for the stages of the layout flow, every setting given on the make
+command line (`flow/flow.mk`). The 800 MHz placement that the 900 MHz grade
+takes its pins from is built from the 800 MHz grade's own settings alone.
+The installed tools and the ASAP7 kit are not among the inputs: after a
+change of either, start from an empty build folder.
+
+Two scripts of the 900 MHz grade's clock tree trials stay in `runs/`,
+outside the build and CI, for the record: `runs/clock_gate_copies.tcl`
+(layout runs 39 and 40, run at commit `1aeb505`) and
+`runs/clock_buffer_swap.tcl` (layout run 59, run at commit `2634afd`). The
+release layout needs neither; each one's header gives the command it ran
+with.
 
 ## Documents
 
