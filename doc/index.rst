@@ -18,6 +18,7 @@ returns a dense line gathered from memory through an index vector.
    design_review
    release_notes
    release_notes_1_1
+   release_notes_1_1_1
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +52,6 @@ returns a dense line gathered from memory through an index vector.
    * - Release notes 1.1
      - The 900 MHz grade, the hand-off constraints by corner, both grades'
        hand-off files and figures, and what stays open
+   * - Release notes 1.1.1
+     - Corrected documents and build stage records, the release run's
+       figures and the hand-off files, release 1.1's unchanged

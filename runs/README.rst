@@ -83,6 +83,8 @@ Run    Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um
 64     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
 65     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
 66     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
+67     GDS               +47.1     0         +9.3 ps   0         0      9,349 cells, 9,193 macros
+68     GDS               +45.6     0         +7.4 ps   0         0      9,575 cells, 9,193 macros
 =====  ================  ========  ========  ========  ========  =====  ========================
 
 Hold is read with ideal clocks and means little before the clock tree. DRC is
@@ -164,6 +166,15 @@ empty build folder. Run 65's final DEF, netlist and parasitics are release
 1.0's, and its hand-off files have the release's checksums; run 66's final
 DEF, netlist, parasitics and GDS are runs 63's and 64's. Sign-off runs 16
 and 17 judged them (``signoff.rst``).
+
+Runs 67 (800 MHz) and 68 (900 MHz) are ``make signoff`` of the release 1.1.1
+commit ``c4c9d41``, which changes the documents and the build's stage
+records only, from a clean checkout beside the locked limits with an empty
+build folder. Every hand-off file of both grades that the release 1.1 notes
+list has the checksum given there, GDS, netlist and parasitics among them,
+so run 67's layout is run 65's and run 68's is run 66's; their rows are
+those runs' figures, which sign-off runs 18 and 19 and the project's checks
+gave again (``signoff.rst``).
 
 Records
 -------

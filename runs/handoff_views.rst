@@ -472,3 +472,15 @@ the same layouts gives +52.7 and +49.7 ps of setup at SS and +7.6 and
 +6.6 ps of hold at FF (sign-off runs 16 and 17); the read-back takes its
 clock arrivals from the measuring sessions and its budgets from the
 hand-off files, so it is not sign-off's figure.
+
+Release 1.1.1 hand-offs (layout runs 67 and 68)
+-----------------------------------------------
+
+``make signoff`` of commit ``c4c9d41`` wrote both grades' hand-offs again and
+ran ``make handoff-check``, ``make handoff-readback`` and ``make
+handoff-compare`` on them. Every check passed. Each of the 13 files a grade
+that the release 1.1 notes list has the SHA-256 given there, and every
+read-back figure of the table above came out the same. The offset
+documents in the hand-offs are the committed ``doc/offsets.rst`` (release
+1.1's) and ``doc/offsets_900.rst`` (release 1.1's with one figure of its
+text corrected); the release 1.1.1 notes give their sums.

@@ -400,3 +400,28 @@ The project's checks gave 344.3 / 302.7 ps of insertion, 56.7 / 64.3 ps of
 skew, nominal arrival 315.7 / 273.8 ps, largest offset 60.1 / 63.0 ps,
 hold buffers 4.20 / 4.89%, SLVT 8.70 / 15.30% and 16 chains shifted on each
 grade (800 / 900 MHz). The hand-off figures are in ``handoff_views.rst``.
+
+Sign-off runs 18 and 19, release 1.1.1
+--------------------------------------
+
+``make signoff`` of commit ``c4c9d41``, which corrects the documents and
+makes each build stage take every file and setting that its commands read,
+ran from a clean checkout beside the locked limits with an empty build
+folder. It built layout runs 67 (800 MHz) and 68 (900 MHz), wrote both
+hand-offs, ran sign-off runs 18 (``porrima``) and 19 (``porrima_900``) side
+by side, then the project's checks, the hand-off checks, the comparison of
+the abstracts and the four-state reset check, and ended with exit status 0
+after 1 hour 26 minutes, on a faster machine than that of runs 16 and 17. A
+CI run of the same commit passed beside its first layout builds, in 6
+minutes 54 seconds.
+
+Every hand-off file that the release 1.1 notes list has the checksum given
+there (13 files a grade), so the two layouts are runs 65's and 66's. Run 18
+ended in SIGNOFF PASS porrima (28 passed) and run 19 in SIGNOFF PASS
+porrima_900 (29 passed), with the figures of runs 16 and 17: setup +52.7 /
++49.7 ps (func SS), hold +7.6 / +6.6 ps (FF), IR 2.64 / 1.77% on VDD and
+2.78 / 1.47% on VSS, power 54.9 / 62.3 mW, DRC 0 violations with 47,600 /
+67,774 markers in stock rules, LVS pass (800 / 900 MHz).
+``runs/signoff.csv``, which ``--record`` wrote again, did not change. The
+project's checks and the hand-off read-back gave the figures of the
+release 1.1 run (``handoff_views.rst``).
